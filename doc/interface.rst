@@ -1,0 +1,419 @@
+=====================================
+Matara-DIR Interface Specification
+=====================================
+
+The directory slice ``dir_slice`` has one clock, one reset, four flit ports
+toward the ring stop on its north edge, four flit ports toward the link layer
+on its south edge, and its test ports on the west edge. Every register,
+response and snoop that a verification environment can observe is defined
+here. Behaviour behind the ports is defined in the Matara-DIR Design
+Specification.
+
+1. Conventions
+==============
+
+All ports are synchronous to the rising edge of ``clk``. A signal is asserted
+when it is 1. Bit 0 is the least significant bit of every field. Reserved
+flit bits are driven 0 and ignored on input. A cycle is one period of ``clk``
+(1.111 ns in mission mode).
+
+The agent number ``a`` (0 to 63) of a caching agent places it in group
+``a[5:2]``. The system physical address ``PA`` has 46 bits. The following
+names are used throughout.
+
+.. table:: Address fields
+
+   ==========  ================  ===========================================
+   Name        Bits              Meaning
+   ==========  ================  ===========================================
+   line addr   ``PA[45:6]``      64-byte line address carried by flits
+   line        ``PA[7:6]``       line within its region
+   R           ``PA[45:8]``      38-bit region address
+   set         ``R[9:2]``        set index within the bank
+   tag         ``R[37:10]``      28-bit tag
+   fold        ``^`` over pairs  XOR of the 14 two-bit fields of the tag
+   bank        ``R[1:0]^fold``   bank number 0 to 3
+   ==========  ================  ===========================================
+
+2. Slice ports
+==============
+
+2.1 Port list
+-------------
+
+The slice ports are listed below by edge. ``N`` is the number of scan chains
+(20: four in each bank and four in the top).
+
+.. table:: Slice ports
+
+   ======================  =====  =====  =====  ==========================================
+   Port                    Dir    Width  Edge   Description
+   ======================  =====  =====  =====  ==========================================
+   ``clk``                 in     1      west   core clock
+   ``rst_n``               in     1      west   asynchronous reset, active low
+   ``scan_en``             in     1      west   scan shift enable
+   ``test_mode``           in     1      west   test mode, 0 in mission mode
+   ``scan_in``             in     20     west   scan chain inputs
+   ``scan_out``            out    20     west   scan chain outputs
+   ``ring_req0_valid``     in     1      north  request flit valid, port 0
+   ``ring_req0_flit``      in     96     north  request flit, port 0
+   ``ring_req0_credit``    out    1      north  request buffer credit, port 0
+   ``ring_req1_valid``     in     1      north  request flit valid, port 1
+   ``ring_req1_flit``      in     96     north  request flit, port 1
+   ``ring_req1_credit``    out    1      north  request buffer credit, port 1
+   ``ring_rsp0_valid``     out    1      north  response flit valid, port 0
+   ``ring_rsp0_flit``      out    80     north  response flit, port 0
+   ``ring_rsp0_credit``    in     1      north  response buffer credit, port 0
+   ``ring_rsp1_valid``     out    1      north  response flit valid, port 1
+   ``ring_rsp1_flit``      out    80     north  response flit, port 1
+   ``ring_rsp1_credit``    in     1      north  response buffer credit, port 1
+   ``link_snp0_valid``     out    1      south  snoop flit valid, port 0
+   ``link_snp0_flit``      out    128    south  snoop flit, port 0
+   ``link_snp0_credit``    in     1      south  snoop buffer credit, port 0
+   ``link_snp1_valid``     out    1      south  snoop flit valid, port 1
+   ``link_snp1_flit``      out    128    south  snoop flit, port 1
+   ``link_snp1_credit``    in     1      south  snoop buffer credit, port 1
+   ``link_ack0_valid``     in     1      south  ack flit valid, port 0
+   ``link_ack0_flit``      in     32     south  ack flit, port 0
+   ``link_ack0_credit``    out    1      south  ack buffer credit, port 0
+   ``link_ack1_valid``     in     1      south  ack flit valid, port 1
+   ``link_ack1_flit``      in     32     south  ack flit, port 1
+   ``link_ack1_credit``    out    1      south  ack buffer credit, port 1
+   ======================  =====  =====  =====  ==========================================
+
+Every input is registered at its pin and every output comes from a register
+at its pin. ``scan_en`` and ``test_mode`` must be 0 in mission mode, and
+``scan_in`` is then ignored.
+
+2.2 Credit rules
+----------------
+
+Every flit port is credit based. The sender keeps a credit counter, sends a
+flit (``valid`` for one cycle) only while the counter is above zero, and
+decrements it for each flit sent. The receiver asserts ``credit`` for one
+cycle for each buffer entry that it frees, and the sender increments its
+counter in the cycle after it samples ``credit``. Both counters are zero while
+``rst_n`` is asserted. After its reset and initialization end, the receiver
+returns its whole buffer depth in credits, one a cycle. A flit sent without a
+credit is a protocol error, and its effect is not defined.
+
+The buffer depths that the slice returns, and the least depth that it
+expects of its neighbours, are listed below.
+
+.. table:: Credit depths
+
+   ====================  ======================  =====
+   Port                  Receiver                Depth
+   ====================  ======================  =====
+   ``ring_req0/1``       slice                   8
+   ``link_ack0/1``       slice                   4
+   ``ring_rsp0/1``       ring stop               at least 4
+   ``link_snp0/1``       link layer              at least 4
+   ====================  ======================  =====
+
+The ring-stop and link-layer port logic that faces the slice is reset by the
+slice's ``rst_n``. A reset drops every flit, snoop and ack in flight at both
+ends of every port.
+
+The slice returns its first ``ring_req`` credit no later than 300 cycles after
+``rst_n`` is deasserted (the bank initialization takes 256 cycles). It
+returns its ``link_ack`` credits within 8 cycles of the deassertion.
+
+2.3 Request flit (``ring_req0/1_flit``, 96 bits)
+------------------------------------------------
+
+The request flit fields are listed below.
+
+.. table:: Request flit
+
+   ========  =======  =============================================
+   Bits      Field    Meaning
+   ========  =======  =============================================
+   3:0       opcode   request opcode (table below)
+   9:4       agent    requesting agent
+   25:10     txn      transaction number, returned in the response
+   65:26     addr     line address ``PA[45:6]`` (lookups)
+   33:26     cfgaddr  configuration register address (configuration)
+   41:34     cfgdata  configuration write data (configuration)
+   95:66     --       reserved
+   ========  =======  =============================================
+
+The request opcodes are listed below.
+
+.. table:: Request opcodes
+
+   ======  ==========  ==========================================================
+   Code    Name        Meaning
+   ======  ==========  ==========================================================
+   0x1     ``RD_S``    agent asks for a shared copy of the line
+   0x2     ``RD_X``    agent asks for an exclusive copy of the line
+   0x3     ``EVICT``   agent has dropped its copy of the line
+   0x8     ``CFG_WR``  write ``cfgdata`` to configuration register ``cfgaddr``
+   0x9     ``CFG_RD``  read configuration register ``cfgaddr``
+   other   --          answered by ``ERROR`` with no other effect
+   ======  ==========  ==========================================================
+
+2.4 Response flit (``ring_rsp0/1_flit``, 80 bits)
+-------------------------------------------------
+
+Every request gets exactly one response flit, on either response port. The
+response flit fields are listed below.
+
+.. table:: Response flit
+
+   ========  =======  ======================================================
+   Bits      Field    Meaning
+   ========  =======  ======================================================
+   3:0       opcode   response opcode (table below)
+   9:4       agent    requesting agent, copied from the request
+   25:10     txn      transaction number, copied from the request
+   65:26     addr     line address, copied from a lookup request
+   33:26     cfgaddr  register address, copied from a configuration request
+   41:34     cfgdata  register value (``CFG_DATA``) or written data (``CFG_ACK``)
+   79:66     --       reserved
+   ========  =======  ======================================================
+
+The response opcodes are listed below.
+
+.. table:: Response opcodes
+
+   ======  ============  ==========================================================
+   Code    Name          Sent for
+   ======  ============  ==========================================================
+   0x1     ``GRANT_S``   ``RD_S`` granted, the entry is shared
+   0x2     ``GRANT_E``   ``RD_X`` granted, or ``RD_S`` by the region's owner
+   0x3     ``EVICT_OK``  ``EVICT`` taken
+   0x4     ``MCHECK``    lookup missed in a set that holds a poisoned word
+   0x5     ``CFG_ACK``   configuration write done
+   0x6     ``CFG_DATA``  configuration read done
+   0x7     ``ERROR``     unknown opcode, unknown register, or refused write
+   ======  ============  ==========================================================
+
+2.5 Snoop flit (``link_snp0/1_flit``, 128 bits)
+-----------------------------------------------
+
+A snoop asks every live agent of the targeted groups, or the owner alone, to
+invalidate the listed lines of one region and to return one ack for each
+line. One flit is sent for each snooping transaction. The snoop flit fields
+are listed below.
+
+.. table:: Snoop flit
+
+   ========  ========  =========================================================
+   Bits      Field     Meaning
+   ========  ========  =========================================================
+   3:0       opcode    0x1 (``SNP_INV``)
+   41:4      region    region address ``R``
+   45:42     lines     lines to invalidate (bit ``i`` is line ``i``)
+   61:46     groups    targeted groups (bit ``g`` is group ``g``), 0 when ``excl``
+   62        excl      the owner alone is targeted
+   68:63     owner     owner's agent number when ``excl``, else 0
+   74:69     tracker   tracker number
+   76:75     gen       tracker generation
+   127:77    --        reserved
+   ========  ========  =========================================================
+
+A group whose live population is 0 is never set in ``groups``.
+
+2.6 Ack flit (``link_ack0/1_flit``, 32 bits)
+--------------------------------------------
+
+The link layer returns one ack flit for each line that each targeted agent
+invalidates. Live agents of group ``g`` are agents ``4g`` to ``4g+p-1``,
+where ``p`` is the group's live population. The ack flit fields are listed
+below.
+
+.. table:: Ack flit
+
+   ========  ========  =========================================================
+   Bits      Field     Meaning
+   ========  ========  =========================================================
+   3:0       opcode    0x1 (``ACK_INV``)
+   9:4       tracker   tracker number from the snoop
+   11:10     gen       tracker generation from the snoop
+   17:12     agent     acknowledging agent
+   19:18     line      acknowledged line
+   31:20     --        reserved
+   ========  ========  =========================================================
+
+An ack whose tracker is idle, or whose generation differs from the tracker's,
+is dropped and counted in ``STALE_ACKS``. The slice does not check ``agent``
+or ``line``.
+
+3. Configuration registers
+==========================
+
+Configuration requests (``CFG_WR``, ``CFG_RD``) reach the registers below by
+their 8-bit address. Each gets one response. Kind RW1 is a counter that
+reads its count and is cleared by any write. Unused bits read as 0. A write to a read-only register,
+a read or write of an unlisted address, and a refused write get ``ERROR``
+and change nothing. A write's ``CFG_ACK`` carries the written data.
+
+.. table:: Configuration registers
+
+   ===========  =================  ====  =======  =====================================================
+   Address      Name               Kind  Reset    Meaning
+   ===========  =================  ====  =======  =====================================================
+   0x00 + g     ``GROUP_POP[g]``   RW    4        live population of group ``g`` (0 to 4), bits 2:0
+   0x10         ``TRACKERS``       RO    32       number of trackers
+   0x11         ``STALE_ACKS``     RW1   0        stale acks dropped, saturates at 255; a write clears
+   0x12         ``CLEAR_SET``      RW    0        set index for ``BANK_CLEAR``
+   0x20 + 8b    ``BANK_CTRL[b]``   RW    0x00     bank ``b`` control (bit fields below)
+   0x21 + 8b    ``WAY_EN[b]``      RW    0xFF     ways that may be filled or chosen as victims
+   0x22 + 8b    ``CE_COUNT[b]``    RW1   0        corrected words read, saturates at 255; a write clears
+   0x23 + 8b    ``UE_COUNT[b]``    RW1   0        uncorrectable words read, saturates at 255; a write clears
+   0x24 + 8b    ``ERR_INJ[b]``     RW    0        error injection (bit fields below)
+   0x26 + 8b    ``BANK_CLEAR[b]``  WO    --       write: invalidate way ``cfgdata[2:0]`` of set ``CLEAR_SET``
+   ===========  =================  ====  =======  =====================================================
+
+A ``GROUP_POP`` write of a value above 4, and a ``WAY_EN`` write of 0, are
+refused with ``ERROR``. A ``GROUP_POP`` write takes effect for every tracker
+activated after it, and its ``CFG_ACK`` is sent only once every tracker that
+was active when the write took effect has completed. A ``BANK_CLEAR`` write
+gets its ``CFG_ACK`` once the invalid word is written, and it is the only way
+to remove a poisoned word.
+
+The ``BANK_CTRL`` bits are listed below. Bits 7:1 are reserved in this
+revision: they are written to the bank, read as 0 and have no effect.
+
+.. table:: BANK_CTRL bits
+
+   ====  =========  =====  ===================================================
+   Bit   Name       Reset  Meaning
+   ====  =========  =====  ===================================================
+   0     ``SCRUB``  0      write corrected words back to the SRAM
+   7:1   --         0      reserved
+   ====  =========  =====  ===================================================
+
+The ``ERR_INJ`` bits are listed below. An armed injection corrupts the next
+word written to way ``WAY`` of the bank by a lookup update, a completion or a
+clear, and then disarms itself. Initialization writes are not corrupted.
+
+.. table:: ERR_INJ bits
+
+   ====  ==========  ====================================================
+   Bit   Name        Meaning
+   ====  ==========  ====================================================
+   2:0   ``WAY``     way whose next write is corrupted
+   3     ``SINGLE``  invert codeword bit 3
+   4     ``DOUBLE``  invert codeword bits 3 and 5 (wins over ``SINGLE``)
+   7:5   --          reserved, read as 0
+   ====  ==========  ====================================================
+
+4. Bank partition ports
+=======================
+
+4.1 Port list
+-------------
+
+The partition ``dir_bank`` is placed four times (``u_bank0`` to
+``u_bank3``). Its request, grant and configuration ports (prefixes ``req_``
+and ``cfg_``), clock, reset and scan are on its north edge, and its result
+port (prefix ``res_``) is on its south edge. Every input is registered within
+10 um of its pin and every output comes from a register. The bank ports are
+listed below. ``rst_n`` here is the synchronized reset, sampled on the clock.
+
+.. table:: Bank ports, north edge
+
+   ======================  =====  =====  ======================================================
+   Port                    Dir    Width  Description
+   ======================  =====  =====  ======================================================
+   ``clk``                 in     1      core clock
+   ``rst_n``               in     1      synchronous reset, active low
+   ``scan_en``             in     1      scan shift enable
+   ``test_mode``           in     1      test mode
+   ``scan_in``             in     4      scan chain inputs
+   ``scan_out``            out    4      scan chain outputs
+   ``req_valid``           in     1      operation valid
+   ``req_kind``            in     2      0 lookup, 1 completion, 2 clear
+   ``req_op``              in     2      lookup opcode: 0 ``RD_S``, 1 ``RD_X``, 2 ``EVICT``
+   ``req_replay``          in     1      lookup is a replay from the conflict queue
+   ``req_set``             in     8      set index
+   ``req_tag``             in     28     tag
+   ``req_line``            in     2      line within the region
+   ``req_agent``           in     6      requesting agent
+   ``req_txn``             in     16     transaction number
+   ``req_way``             in     3      way (completion, clear)
+   ``req_tracker``         in     6      own tracker (completion) or awaited tracker (replay)
+   ``req_gen``             in     2      generation of ``req_tracker``
+   ``req_waiters``         in     1      completion: keep the entry reserved for a waiter
+   ``req_state``           in     2      completion: final state
+   ``req_present``         in     4      completion: final present lines
+   ``req_owner``           in     6      completion: final owner
+   ``req_vector``          in     16     completion: final group vector
+   ``req_credit``          out    1      one request buffer entry freed
+   ``req_grant_valid``     in     1      a tracker number is granted to the bank
+   ``req_grant_tracker``   in     6      granted tracker number
+   ``req_grant_gen``       in     2      granted tracker generation
+   ``cfg_valid``           in     1      configuration access
+   ``cfg_write``           in     1      1 write, 0 read
+   ``cfg_addr``            in     3      bank register (``BANK_CTRL`` 0 to ``ERR_INJ`` 4)
+   ``cfg_wdata``           in     8      write data
+   ``cfg_rdata``           out    8      read data
+   ======================  =====  =====  ======================================================
+
+.. table:: Bank ports, south edge
+
+   ======================  =====  =====  ======================================================
+   Port                    Dir    Width  Description
+   ======================  =====  =====  ======================================================
+   ``res_valid``           out    1      result valid
+   ``res_kind``            out    3      result kind (table below)
+   ``res_op``              out    2      lookup opcode, copied
+   ``res_set``             out    8      set, copied
+   ``res_tag``             out    28     tag, copied
+   ``res_line``            out    2      line, copied
+   ``res_agent``           out    6      agent, copied
+   ``res_txn``             out    16     transaction number, copied
+   ``res_way``             out    3      way that was hit, filled, chosen, completed or cleared
+   ``res_tracker``         out    6      stamped, awaited or completed tracker
+   ``res_gen``             out    2      its generation
+   ``res_recall``          out    1      the snoop recalls a victim
+   ``res_snp_tag``         out    28     tag of the snooped region (the victim's on a recall)
+   ``res_snp_excl``        out    1      the snoop targets the owner alone
+   ``res_snp_lines``       out    4      lines to invalidate
+   ``res_snp_owner``       out    6      owner to snoop when ``res_snp_excl``
+   ``res_snp_vector``      out    16     groups to snoop when not ``res_snp_excl``
+   ``res_state``           out    2      entry state after the operation (final state for a snoop)
+   ``res_present``         out    4      present lines after the operation
+   ``res_owner``           out    6      owner after the operation
+   ``res_vector``          out    16     group vector after the operation
+   ``res_credit``          in     1      one result buffer entry freed in the top
+   ======================  =====  =====  ======================================================
+
+4.2 Bank handshakes
+-------------------
+
+``req_`` operations and ``res_`` results are credit based, with the rules of
+section 2.2. The bank's request buffer holds 6 operations and the top's
+result buffer for each bank holds 6 results. The bank issues an operation
+into its pipeline only while it holds a result credit, and every operation
+returns exactly one result, in the order of issue.
+
+A configuration access takes effect in the cycle after the bank registers it.
+``cfg_rdata`` shows the register addressed by the last registered read from
+the second cycle after that read is registered, and holds it until the next
+read. The top issues at most one configuration access every four cycles.
+
+Tracker grants need no credit. The top never holds more than two grants
+outstanding for a bank: it sends two after reset ends, and one more for each
+``SNOOP`` result that it takes from that bank.
+
+4.3 Result kinds
+----------------
+
+The result kinds are listed below.
+
+.. table:: Result kinds
+
+   ====  ============  =============================================================
+   Code  Name          Meaning
+   ====  ============  =============================================================
+   0     ``DONE``      lookup finished without snoops, entry fields show the outcome
+   1     ``SNOOP``     lookup needs snoops; ``res_tracker`` was stamped from stock
+   2     ``BUSY``      lookup waits on tracker ``res_tracker`` (conflict queue)
+   3     ``MCHECK``    lookup missed in a set that holds a poisoned word
+   4     ``COMPLETE``  completion written; tracker ``res_tracker`` can be freed
+   5     ``CLEARED``   clear written
+   6     ``RETRY``     lookup needed a tracker and the stock was empty; replay it
+   ====  ============  =============================================================

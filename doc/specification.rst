@@ -1,0 +1,667 @@
+=====================================
+Matara-DIR Design Specification
+=====================================
+
+1. The design
+=============
+
+Matara-DIR is one slice of the coarse-vector region directory of a
+multi-socket server processor, built in ASAP7 for a 900 MHz clock. The die
+carries 32 slices. A slice tracks 256-byte regions of four 64-byte lines for
+64 caching agents in 16 groups of four. It takes lookup requests from the
+ring stop to its north, sends invalidating snoops to the link layer to its
+south, counts the acks that come back, and answers the ring stop once a
+request is complete.
+
+The slice is built on two levels. The partition ``dir_bank`` holds one
+directory bank and is hardened once and placed four times. The top
+``dir_slice`` holds the ingress, the trackers, the conflict queue, the snoop
+and response generators, the configuration decoder and the spines between
+the banks. Ports, flits and registers are defined in the Matara-DIR
+Interface Specification. The main figures are listed below.
+
+.. table:: Main figures
+
+   ==========================  ==========================================================
+   Item                        Value
+   ==========================  ==========================================================
+   Banks, ways, sets           4 banks of 8 ways by 256 sets (8,192 regions)
+   Entry                       57 bits under a (64,57) SEC-DED code, one 64-bit word
+   Trackers                    ``TRACKERS`` = 32 (accepted range 24 to 48)
+   Conflict queue              64 entries
+   Peak rate                   one lookup per cycle in each bank
+   Sustained rate              two lookups per cycle for the slice, evenly spread requests
+   Uncontended latency         11 cycles, input register to output register (limit 12)
+   Clock                       ``clk``, 1.111 ns in mission mode, 10 ns in scan shift
+   Memories                    32 fakeram_256x64 (1RW), 2 fakeregfile_64x64 (1R1W)
+   ==========================  ==========================================================
+
+2. Directory entry
+==================
+
+2.1 Fields
+----------
+
+Each way of each set holds one entry. The entry fields are listed below.
+
+.. table:: Entry fields
+
+   =========  ======  =====  =========================================================
+   Field      Bits    Width  Meaning
+   =========  ======  =====  =========================================================
+   tag        27:0    28     region tag ``R[37:10]``
+   state      29:28   2      0 invalid, 1 shared, 2 exclusive, 3 never written
+   present    33:30   4      lines of the region held by some agent
+   owner      39:34   6      owning agent when exclusive
+   vector     55:40   16     groups that may hold present lines when shared
+   nru        56      1      1 when the way was not recently used
+   =========  ======  =====  =========================================================
+
+A valid entry (shared or exclusive) always has at least one present line.
+Owner is 0 unless the entry is exclusive, and vector is 0 unless it is
+shared. State 3 is never written. A word that decodes to state 3 is taken as
+invalid.
+
+2.2 Error code
+--------------
+
+The 57 entry bits are stored under an extended Hamming code in one 64-bit
+word. Word bit ``i`` is codeword position ``i``. Positions 1, 2, 4, 8, 16
+and 32 hold the Hamming check bits, the other 57 positions from 3 to 63 hold
+the entry bits in ascending order (entry bit 0 at position 3, bit 1 at
+position 5, and so on), and position 0 holds the parity of the other 63
+positions. Check bit ``2^k`` makes the XOR of all positions ``p`` in 1 to 63
+whose bit ``k`` is set equal to 0.
+
+On a read, the syndrome is the XOR of the positions of all set bits in 1 to
+63, and the parity is the XOR of all 64 bits. A zero syndrome with zero
+parity is a clean word. A nonzero parity is a single error at the syndrome's
+position (position 0 when the syndrome is 0), which is corrected. A nonzero
+syndrome with zero parity is an uncorrectable word.
+
+An uncorrectable word is poisoned. It is never a hit, a victim or a fill
+way, it is never written by a lookup, and only a ``BANK_CLEAR`` removes it.
+
+The word written by the initialization sweep and by a clear is the encoded
+entry with every field 0 except nru, which is 1.
+
+3. Requests and outcomes
+========================
+
+3.1 Address mapping
+-------------------
+
+A lookup's line address ``PA[45:6]`` gives the line ``PA[7:6]``, the region
+``R = PA[45:8]``, the set ``R[9:2]``, the tag ``R[37:10]`` and the bank
+``R[1:0] ^ fold(tag)``, where fold is the XOR of the 14 two-bit fields of the
+tag. Consecutive regions therefore rotate over the four banks, and the four
+lines of a region share one set. A region's ``R[1:0]`` is recovered from its
+bank and tag, so a victim's full region address can always be rebuilt.
+
+3.2 Lookup rules
+----------------
+
+Every lookup reads its set and decides its outcome from the entries, the
+bank's busy table and the way enables. Let ``a`` be the requesting agent,
+``g = a[5:2]`` its group and ``l`` the line. A way hits when its entry is
+valid, is not poisoned and holds the lookup's tag. At most one way hits.
+
+A hit way that is busy for the lookup (section 5.2) gives ``BUSY`` on the
+busy entry's tracker, and nothing else happens. Otherwise the outcome of a
+hit is given by the table below.
+
+The outcomes of a hit are listed below. "Exclusive, own" is an exclusive
+entry owned by the requester, and "exclusive, other" one owned by another
+agent.
+
+.. list-table:: Outcome of a hit
+   :header-rows: 1
+   :widths: 10 18 22 34 12
+
+   * - Request
+     - Entry
+     - Snoop
+     - New or final entry
+     - Response
+   * - ``RD_S``
+     - shared
+     - none
+     - vector + ``g``, present + ``l``
+     - ``GRANT_S``
+   * - ``RD_S``
+     - exclusive, own
+     - none
+     - present + ``l``
+     - ``GRANT_E``
+   * - ``RD_S``
+     - exclusive, other
+     - owner, present lines
+     - shared, vector ``g``, present ``l``
+     - ``GRANT_S``
+   * - ``RD_X``
+     - shared
+     - vector, present lines
+     - exclusive, owner ``a``, present ``l``
+     - ``GRANT_E``
+   * - ``RD_X``
+     - exclusive, own
+     - none
+     - present + ``l``
+     - ``GRANT_E``
+   * - ``RD_X``
+     - exclusive, other
+     - owner, present lines
+     - exclusive, owner ``a``, present ``l``
+     - ``GRANT_E``
+   * - ``EVICT``
+     - exclusive, own
+     - none
+     - present - ``l``, invalid when no line is left
+     - ``EVICT_OK``
+   * - ``EVICT``
+     - any other
+     - none
+     - unchanged
+     - ``EVICT_OK``
+
+A hit whose new entry equals the old one, apart from nru, writes only the nru
+bits (section 3.3). A ``SNOOP`` response is sent when the transaction
+completes, and its opcode follows the final state (``GRANT_S`` for shared,
+``GRANT_E`` for exclusive).
+
+A lookup with no hit way is a miss. ``EVICT`` misses get ``EVICT_OK`` and
+change nothing. ``RD_S`` and ``RD_X`` misses are decided by the first rule
+of the list below that applies.
+
+1. A way of the set is poisoned: ``MCHECK``, nothing is written.
+2. The set holds a recall in progress (a busy entry with its recall flag):
+   ``BUSY`` on that recall's tracker.
+3. An enabled way is invalid and not busy: the lowest such way is filled,
+   ``DONE``. ``RD_S`` fills shared with vector ``g`` and present ``l``
+   (``GRANT_S``). ``RD_X`` fills exclusive with owner ``a`` and present ``l``
+   (``GRANT_E``).
+4. An enabled way is valid and not busy: the victim is the lowest such way
+   with nru 1, or the lowest such way when none has nru 1. Its present lines
+   are recalled (snooped with the victim's tag, vector or owner), ``SNOOP``
+   with the recall flag. The final entry is the fill of rule 3 in the
+   victim's way.
+5. Otherwise every enabled way is busy: ``BUSY`` on the tracker of the
+   lowest busy enabled way.
+
+Way enables restrict only fills and victims. A disabled way still hits.
+
+The snoop of a hit targets the entry's vector with all its present lines
+when the entry is shared, and its owner with all its present lines when the
+entry is exclusive. The requester may be among the snooped agents, and it
+acks like any other.
+
+A lookup that needs a snoop takes the first tracker number of its bank's
+stock (section 5.3). When the stock is empty at that moment, the result is
+``RETRY`` instead, nothing is written, and the lookup is replayed.
+
+3.3 Not-recently-used bits
+--------------------------
+
+A ``DONE`` hit by ``RD_S`` or ``RD_X``, and a fill, clear the nru bit of
+their way. If no other valid, unpoisoned way of the set then has nru 1, the
+nru bit of every other valid, unpoisoned way is set. ``EVICT``, ``SNOOP``,
+``BUSY``, ``MCHECK`` and ``RETRY`` leave the nru bits alone. A completion
+writes its way with nru 0 and touches no other way.
+
+An update that changes only nru bits is written only when the write queue is
+empty, and is dropped otherwise (section 4.4). The nru bits are therefore a
+hint. Victim choice follows them exactly, but their value after traffic
+depends on timing.
+
+3.4 Final entry and completion
+------------------------------
+
+A ``SNOOP`` lookup writes nothing to the SRAM. Its way is entered in the
+busy table with its tracker, and the bank reports the final entry (the new
+entry of the table in section 3.2) on ``res_``. The tracker holds it while
+the acks come back. Once every expected ack has arrived, the top sends a
+completion to the bank, which writes the final entry with nru 0 into the
+way, clears the busy entry (or marks it reserved, section 5.2) and returns
+``COMPLETE``. The response is sent from that result, and the tracker is
+freed in the same cycle.
+
+4. Bank pipeline
+================
+
+4.1 Stages
+----------
+
+The bank pipeline is listed below. Edges count from the top input register
+(edge 0) for an uncontended lookup. Each stage's work is registered at its
+edge.
+
+.. table:: Bank pipeline
+
+   =====  ============  =================================================================
+   Edge   Stage         Work
+   =====  ============  =================================================================
+   3      B0 request    bank input register, set interlock, read or write arbitration
+   4      SRAM          all eight macros read the set (218 ps typical, 10% derate)
+   5      B2 correct    syndrome and correction of eight words, write-queue forwarding
+   6      B3 select     busy-table match, tag compare, hit way, victim choice, B4 forwarding
+   7      B4 update     new entry, nru update, ECC encode, write queue, busy table, result
+   =====  ============  =================================================================
+
+An operation is issued from the request buffer when it is registered in B0
+for the SRAM stage. Completions and clears take a pipeline slot but no SRAM
+read.
+
+4.2 Issue rules
+---------------
+
+B0 issues one operation a cycle, in the order of the request buffer, under
+the rules below.
+
+1. After reset the bank writes every set invalid, all ways at once, one set
+   a cycle (256 cycles), and issues nothing until the sweep ends.
+2. No operation issues without a result credit.
+3. A lookup waits while the bank's tracker stock is empty. Completions and
+   clears never wait on the stock.
+4. An operation waits while the operation issued in the previous cycle has
+   the same set (the set interlock). Same-set operations therefore issue
+   every second cycle at best.
+5. A lookup waits while the write queue is full and writes the oldest entry
+   instead (section 4.4).
+
+4.3 Forwarding
+--------------
+
+The B4 register holds the newest words of its set, and every B4 update
+enters the write queue in the same edge. A lookup in B2 takes, for each way,
+the youngest word for its set from the write queue in place of the SRAM's
+word. A lookup in B3 takes the B4 register's words for its set in place of
+its own. With the interlock of section 4.2, every lookup sees the effect of
+every older operation.
+
+4.4 Write queue
+---------------
+
+Updates wait in a four-entry write queue. An entry holds a set, a mask of
+ways and one word for each way. The oldest entry is written to the macros in
+any cycle in which B0 issues no lookup, and in a cycle with a lookup
+waiting when the queue is full. An update that changes only nru bits enters
+the queue only when the queue is empty. A write-back of corrected words
+(``SCRUB`` set) joins the update of the same lookup, or forms an entry of its
+own when the lookup writes nothing.
+
+The SRAM access budget of each request type is listed below.
+
+.. table:: SRAM accesses by request type
+
+   ============================================  =====  ===============================================
+   Request type                                  Reads  Writes
+   ============================================  =====  ===============================================
+   Hit that changes nothing                      1      0
+   Hit that changes only nru bits                1      0 or 1, only when the write queue is empty
+   Hit that adds a sharer group or a line        1      1
+   Request that needs snoops                     1      1 (the completion write)
+   Miss with a free way                          1      1
+   Miss in a full set                            1      1 (the recall's completion installs the entry)
+   ============================================  =====  ===============================================
+
+4.5 Errors
+----------
+
+B2 corrects every correctable word and counts it in ``CE_COUNT``, and
+counts every uncorrectable word in ``UE_COUNT`` (both count words, not
+lookups, and saturate at 255). With ``SCRUB`` set, the corrected words of a
+lookup are written back unless they are poisoned.
+
+5. Busy table, tracker stock and replays
+========================================
+
+5.1 Busy table
+--------------
+
+Each bank keeps a busy table in flops with ``TRACKERS`` entries. An entry
+holds a set, a way, a tracker number, its generation, a recall flag and a
+reserved flag. A ``SNOOP`` lookup writes an entry at B4. A completion clears
+its tracker's entry at B4, or marks it reserved when ``req_waiters`` is set.
+
+5.2 Busy ways
+-------------
+
+A way is busy for a lookup when the table holds an entry for its set and
+way, unless the lookup is a replay and the entry is reserved with the
+replay's awaited tracker and generation. A replay clears, at B4, the reserved
+entry of its awaited tracker in its set, whatever its outcome, so a
+reservation never outlives the first replay that waited on it. For every
+other lookup a reserved entry counts like any busy entry, for hits and for
+rules 2 and 5 of section 3.2.
+
+5.3 Tracker stock
+-----------------
+
+The top grants each bank a stock of two tracker numbers with their
+generations on ``req_grant_``. B4 stamps a ``SNOOP`` lookup with the first
+number in stock and removes it. The top grants one more for every ``SNOOP``
+result that it takes.
+
+5.4 Conflict queue and replay
+-----------------------------
+
+``BUSY`` and ``RETRY`` results are queued in the 64-entry conflict queue, a
+FIFO, with the tracker and generation that they wait on. The head of the
+queue is replayed once its tracker has been freed at that generation, or at
+once for a ``RETRY``. Replays enter their bank's request queue ahead of new
+lookups. The ingress counts lookups in flight against free conflict-queue
+entries and holds new lookups when every entry may be needed, so a lookup
+that returns ``BUSY`` always finds a place.
+
+A completion is sent with ``req_waiters`` set when at least one queued
+lookup waits on its tracker at its current generation. The oldest waiter is
+then the first replay to reach the entry, and newer lookups find it busy.
+
+6. Trackers and acks
+====================
+
+6.1 Activation
+--------------
+
+A ``SNOOP`` result activates the tracker that it was stamped with. At most
+one tracker is activated in a cycle. The payload word (region, way,
+requester, transaction number) is written to the payload register file, and
+the final entry, line and opcode are kept in the tracker's flops.
+
+6.2 Expected acks
+-----------------
+
+The expected count of a shared snoop is the sum over the targeted groups of
+the group's live population times the number of lines snooped. Groups with
+population 0 are left out of the snoop. An exclusive snoop expects one ack
+per line from its owner when the owner is live (its number within its group,
+``owner[1:0]``, is below the group's population), and none otherwise. The count is
+at most 256 and is computed over two cycles from a registered copy of the
+result. A count of zero completes the tracker at activation, and no snoop is
+sent.
+
+6.3 Ack counting
+----------------
+
+Each ack port delivers at most one ack a cycle, and both can hit one tracker
+in the same cycle. The tracker's counter subtracts 0, 1 or 2 and tests for
+zero in the cycle in which the acks are registered. An ack for an idle
+tracker, or with another generation, is dropped and counted in
+``STALE_ACKS``. When the counter reaches zero, the payload word is read and
+the completion is queued to the bank. The tracker's generation advances
+when it is freed.
+
+7. Configuration
+================
+
+Configuration packets are taken aside by the ingress and handled one at a
+time by the configuration decoder, in order of arrival. Bank registers are
+reached over the bank's ``cfg_`` port. ``BANK_CLEAR`` is sent to the bank as
+a clear operation on ``req_``. The register map is in the Matara-DIR
+Interface Specification.
+
+8. Reset, clocking and modes
+============================
+
+There is one clock, ``clk``. ``rst_n`` is asserted asynchronously and
+deasserted through the two-flop ``reset_sync`` beside the west pin. The
+synchronized reset reaches every unit through the same number of retiming
+flops, so every unit leaves reset in the same cycle. There is one reset
+domain. A reset stops and clears every unit, the bank initialization sweep
+included, and the SRAM contents are not defined until the sweep ends.
+
+The timing modes are listed below.
+
+.. table:: Timing modes
+
+   ========  ========  ===========  =============  ================================
+   Mode      Period    ``scan_en``  ``test_mode``  Use
+   ========  ========  ===========  =============  ================================
+   func      1.111 ns  0            0              mission mode
+   shift     10 ns     1            1              scan shift
+   ========  ========  ===========  =============  ================================
+
+Every flop except the two of the reset synchronizer is a scan flop.
+Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper with
+``scan_en`` on their test enable.
+
+9. Top pipeline
+===============
+
+9.1 Stages
+----------
+
+The top pipeline of an uncontended lookup is listed below, with the bank
+stages of section 4 between edges 3 and 7.
+
+.. table:: Top pipeline
+
+   =====  ============  ===============================================================
+   Edge   Stage         Work
+   =====  ============  ===============================================================
+   0      input         request flit registered at the north pins
+   1      decode        opcode, configuration packets aside, bank hash, request queue
+   2      north spine   one register stage for every bank, at equal depth
+   3-7    bank          section 4
+   8      south spine   one register stage for every bank's result
+   9      dispatch      result buffer, tracker activation, conflict-queue entry
+   10     format        response flit or multicast snoop flit
+   11     output        flit registered at the ring or link pins
+   =====  ============  ===============================================================
+
+The uncontended latency is therefore 11 cycles against the limit of 12. An
+empty request queue and result buffer are passed through in the same cycle.
+
+9.2 Ingress
+-----------
+
+Each ring request port has an 8-entry buffer. Decode takes up to one flit
+from each port a cycle, port 0 first, and appends each lookup to its bank's
+8-entry request queue, or each configuration packet to the 4-entry
+configuration queue. A flit that cannot be appended waits in its port
+buffer, and the port's credit is returned when the flit leaves the buffer.
+A lookup is held in its port buffer while the lookups in flight could fill
+the conflict queue (section 5.4). Replays are appended to their bank's
+request queue ahead of the queue's new lookups.
+
+A request queue sends its head to the bank while it holds a bank request
+credit. Completions and clears for a bank are queued in a separate 4-entry
+queue and are sent ahead of lookups.
+
+9.3 Dispatch
+------------
+
+Each bank's results wait in a 6-entry result buffer. Dispatch takes at most
+one result from each buffer a cycle, serving the banks round robin, and in
+one cycle at most one ``SNOOP`` result, one ``BUSY`` or ``RETRY`` result,
+and two results that need a response. The result's credit is returned to
+its bank when dispatch takes it.
+
+9.4 Responses and snoops
+------------------------
+
+Response flits wait in an 8-entry response queue and leave on response port
+0, then port 1, while the port holds a credit. Snoop flits wait in a 4-entry
+snoop queue and leave on snoop port 0, then port 1, likewise. Dispatch takes
+no result whose flit could not be queued.
+
+10. Ordering
+============
+
+The outcomes below hold wherever requests meet on one address or resource.
+Anything not listed here is free, and a testbench must not depend on it.
+
+.. list-table:: Ordering rules
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two lookups of one set
+     - Serialized in bank issue order. Each sees every effect of the other
+       that was issued before it.
+   * - Lookups of one bank arriving in one cycle
+     - Port 0 is issued first.
+   * - Lookups of different banks
+     - The order is free.
+   * - A lookup that finds its way busy
+     - ``BUSY``. It is replayed after the transaction that holds the way
+       completes, and the oldest waiter is served first.
+   * - A miss in a set with a recall in progress
+     - Waits on the recall, and then hits the installed entry if its region
+       is the one installed.
+   * - Responses of different transactions
+     - The order and the response port are free.
+   * - Acks of one tracker
+     - Any order, on either port, both in one cycle.
+   * - Configuration packets
+     - Handled one at a time in arrival order. A write takes effect for the
+       lookups that issue at B0 after it, and its order against lookups
+       already in flight is free.
+   * - A ``GROUP_POP`` write and active trackers
+     - Trackers active when the write takes effect keep their expected
+       counts. Trackers activated in the two cycles around the write may use
+       either value.
+
+11. Floorplan
+=============
+
+11.1 Slice
+----------
+
+The slice is a 5:1 rectangle wedged between the ring stop to its north and
+the link layer to its south. The four banks stand in a row from west to east
+(``u_bank0`` to ``u_bank3``) with 10 um gaps, inside the 12 um channel
+limit, and there is no top region between banks. A north spine of about
+10 um carries requests to the banks and holds the ingress, the configuration
+decoder and the response generator at mid-length under the ring pins. A
+south spine of about 30 um carries results back and holds the tracker pool,
+the conflict queue, the snoop generator and both register files (28 um tall,
+R0 and MY) at mid-length over the link pins. Banks 2 and 3 are placed MY.
+
+Top routing over a bank can only use M7, which runs north to south, so all
+east-west traffic runs in the spines, and north-south traffic between the
+spines uses M7 over banks 1 and 2 and the gap between them. ``clk``,
+``rst_n`` and the scan ports take the west edge, the ring ports the north
+edge and the link ports the south edge.
+
+11.2 Bank
+---------
+
+Data flows through a bank from north to south. The eight macros stand in one
+row across the middle, in four facing pairs (one MY beside one R0), so every
+pin edge opens onto one of four vertical channels about 9.5 um wide and
+42 um long. The north band holds the input registers, the set interlock and
+the address drivers. The read data runs from the macro pins down the
+channels into the south band, which holds the correction, compare, busy
+table, victim choice, update, ECC encode, write queue and result registers.
+The south band beside the victim selector keeps a lower placement density
+for the late change. The alternative arrangement, two rows of four with two
+channels of about 50 um, is judged against this one at global route.
+
+11.3 Sizes
+----------
+
+The outline is derived below from the planned cell counts. ASAP7 cells of
+this mix average about 0.135 um2.
+
+.. table:: Outline derivation
+
+   =================================  ================================
+   Item                               Value
+   =================================  ================================
+   Bank standard cells                26,000 cells, about 3,500 um2
+   Bank macros                        8 x 16.72 x 42.0 = 5,618 um2
+   Bank core at 52% utilization       (3,500 + 5,618) / 0.52 = 17,535 um2
+   Bank outline                       about 172 x 102 um
+   Macro row width                    8 x 16.72 + 4 x 9.5 = 171.8 um
+   Slice width                        4 x 172 + 3 x 10 = 718 um
+   Slice height                       10 + 102 + 30 = 142 um
+   Slice aspect ratio                 718 / 142 = 5.06
+   =================================  ================================
+
+The top's own area is set by the outline, the register files' height and the
+spines' wiring, so its utilization is low, about 10%.
+
+12. Power grid
+==============
+
+Each bank has M1 rails, M5 and M6 straps with its supply pins on M6, and
+macro grids on M5 over the SRAMs' M4 rails. The top adds M7 straps that join
+the bank pins and form the slice's supply pins. The static drop budget of
+3% per rail is shared out as 1.5% inside each bank and 1.5% in the top,
+since the drops of the two levels add. Each SRAM is counted at 2.5 mW.
+
+13. Clock structure
+===================
+
+The clock enters at the west pin and runs on a balanced trunk in the north
+spine to a tap at each bank's clock pin and at the mid-length top logic. The
+top tree is balanced to the banks' insertion delay as their timing models
+give it. SRAM clock pins hang on the register tree of their level, not on a
+separate macro tree, so the macros are clocked with the flops that feed
+them.
+
+14. Budgets
+===========
+
+14.1 Timing
+-----------
+
+The timing budgets are listed below.
+
+.. table:: Timing budgets
+
+   =================================  ==========================================================
+   Budget                             Value
+   =================================  ==========================================================
+   Setup                              1.111 ns at SS 0.63 V 100 C, 33 ps uncertainty, 5% OCV
+   Macros                             typical view only, 10% derate
+   Hold                               FF corner, 8 ps uncertainty
+   North ports (``ring_``)            445 ps input and output delay
+   South ports (``link_``)            555 ps input and output delay
+   Bank ports                         778 ps (70%) to the top side, 333 ps to the bank side
+   Scan shift                         10 ns
+   =================================  ==========================================================
+
+Every bank port is registered within 10 um of its pin, so the bank side of
+its budget holds one short wire. The top side holds the spine register's
+clock-to-output and up to 350 um of spine wire, from mid-length to an end
+bank, within 778 ps.
+
+14.2 Latency
+------------
+
+The uncontended latency is the sum of the stages of sections 4 and 9: three
+top cycles before the bank (input, decode, north spine), five bank cycles
+(B0, SRAM, B2, B3, B4) and three top cycles after it (south spine, dispatch,
+format), ending at the output register on edge 11. The limit is 12 cycles,
+so a change that adds a stage must take one out elsewhere.
+
+14.3 Throughput
+---------------
+
+At two lookups per cycle each bank takes 0.5 lookups a cycle and reads in
+one cycle of two. The other half of the cycles carries the write queue, so
+the request mix must write in well under half of all cycles. Evenly spread
+requests mean that every bank takes exactly two of each eight consecutive
+requests, in random order within the eight.
+
+14.4 Other limits
+-----------------
+
+The other limits are listed below.
+
+.. table:: Other limits
+
+   =================================  ==========================================================
+   Limit                              Value
+   =================================  ==========================================================
+   SLVT cells                         at most 25% of the cells at each level
+   Bank utilization                   52% of the bank's core
+   Channels between banks             at most 12 um
+   Routing layers                     banks to M6, top to M7
+   Static IR drop                     1.5% in each bank and 1.5% in the top, 3% in all
+   SRAM power for IR analysis         2.5 mW per macro
+   Acks                               at most 256 a tracker, two a cycle
+   =================================  ==========================================================
