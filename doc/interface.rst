@@ -92,10 +92,17 @@ Every flit port is credit based. The sender keeps a credit counter, sends a
 flit (``valid`` for one cycle) only while the counter is above zero, and
 decrements it for each flit sent. The receiver asserts ``credit`` for one
 cycle for each buffer entry that it frees, and the sender increments its
-counter in the cycle after it samples ``credit``. Both counters are zero while
-``rst_n`` is asserted. After its reset and initialization end, the receiver
-returns its whole buffer depth in credits, one a cycle. A flit sent without a
-credit is a protocol error, and its effect is not defined.
+counter in the cycle after it samples ``credit``. Both counters are zero in
+reset. After its reset and initialization end, the receiver returns its whole
+buffer depth in credits, one a cycle. A flit sent without a credit is a
+protocol error, and its effect is not defined.
+
+``rst_n`` reaches the slice's units through a two-flop synchronizer and two
+retiming flops. From the third rising edge of ``clk`` after ``rst_n`` is
+asserted until the reset ends, every slice output is idle and every slice
+input is ignored. The slice leaves reset four cycles after ``rst_n`` is
+deasserted. A neighbour must return no credit to the slice before the eighth
+cycle after the deassertion, because earlier credits are lost.
 
 The buffer depths that the slice returns, and the least depth that it
 expects of its neighbours, are listed below.
@@ -269,7 +276,10 @@ and change nothing. A write's ``CFG_ACK`` carries the written data.
 A ``GROUP_POP`` write of a value above 4, and a ``WAY_EN`` write of 0, are
 refused with ``ERROR``. A ``GROUP_POP`` write takes effect for every tracker
 activated after it, and its ``CFG_ACK`` is sent only once every tracker that
-was active when the write took effect has completed. A ``BANK_CLEAR`` write
+was active when the write took effect has completed. The expected count of a
+snoop that is activated within two cycles of the write may use either value,
+so software writes a group's population only while no lookup that could
+target the group is outstanding. A ``BANK_CLEAR`` write
 gets its ``CFG_ACK`` once the invalid word is written, and it is the only way
 to remove a poisoned word.
 
@@ -286,8 +296,12 @@ revision: they are written to the bank, read as 0 and have no effect.
    ====  =========  =====  ===================================================
 
 The ``ERR_INJ`` bits are listed below. An armed injection corrupts the next
-word written to way ``WAY`` of the bank by a lookup update, a completion or a
-clear, and then disarms itself. Initialization writes are not corrupted.
+word written to way ``WAY`` of the bank by the write queue (a lookup update,
+an nru-only update, a scrub write-back, a completion or a clear), and then
+clears ``SINGLE`` and ``DOUBLE``. ``WAY`` keeps its value. Initialization
+writes are not corrupted. A read of ``BANK_CLEAR`` gets ``ERROR``. A clear of
+a busy way writes the invalid word and leaves the busy entry, and the
+transaction's completion later writes its final entry as usual.
 
 .. table:: ERR_INJ bits
 

@@ -255,7 +255,9 @@ read.
 ---------------
 
 B0 issues one operation a cycle, in the order of the request buffer, under
-the rules below.
+the rules below. When the oldest operation is a lookup that waits on the
+stock, the oldest completion or clear behind it issues instead, because
+completions are what free trackers and refill the stock.
 
 1. After reset the bank writes every set invalid, all ways at once, one set
    a cycle (256 cycles), and issues nothing until the sweep ends.
@@ -310,7 +312,9 @@ The SRAM access budget of each request type is listed below.
 B2 corrects every correctable word and counts it in ``CE_COUNT``, and
 counts every uncorrectable word in ``UE_COUNT`` (both count words, not
 lookups, and saturate at 255). With ``SCRUB`` set, the corrected words of a
-lookup are written back unless they are poisoned.
+lookup are written back unless they are poisoned. A lookup that is retried
+or replayed reads its set again and counts its errors again, so the counts
+under traffic depend on timing.
 
 5. Busy table, tracker stock and replays
 ========================================
@@ -464,9 +468,11 @@ A lookup is held in its port buffer while the lookups in flight could fill
 the conflict queue (section 5.4). Replays are appended to their bank's
 request queue ahead of the queue's new lookups.
 
-A request queue sends its head to the bank while it holds a bank request
-credit. Completions and clears for a bank are queued in a separate 4-entry
-queue and are sent ahead of lookups.
+A request queue sends its head to the bank while it holds at least two bank
+request credits. Completions and clears for a bank are queued in a separate
+4-entry queue, are sent ahead of lookups, and may use the last credit. A bank
+whose buffer is full of lookups that wait on the stock can therefore always
+take the completion that refills it.
 
 9.3 Dispatch
 ------------
