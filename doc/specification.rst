@@ -255,20 +255,23 @@ read.
 ---------------
 
 B0 issues one operation a cycle, in the order of the request buffer, under
-the rules below. When the oldest operation is a lookup that waits on the
-stock, the oldest completion or clear behind it issues instead, because
-completions are what free trackers and refill the stock.
+the rules below.
 
 1. After reset the bank writes every set invalid, all ways at once, one set
    a cycle (256 cycles), and issues nothing until the sweep ends.
 2. No operation issues without a result credit.
-3. A lookup waits while the bank's tracker stock is empty. Completions and
-   clears never wait on the stock.
+3. A lookup waits while the bank's tracker stock is empty, unless a
+   completion or clear is queued behind it. It then issues, and returns
+   ``RETRY`` if it needs a tracker and the stock is still empty at B4.
+   Completions are what free trackers and refill the stock, so they are
+   never held behind the stock. Completions and clears never wait on the
+   stock themselves.
 4. An operation waits while the operation issued in the previous cycle has
    the same set (the set interlock). Same-set operations therefore issue
    every second cycle at best.
-5. A lookup waits while the write queue is full and writes the oldest entry
-   instead (section 4.4).
+5. A lookup waits while the write-queue entries plus the operations in the
+   SRAM, B2 and B3 stages (each of which may add an entry) reach four, and
+   the oldest entry is written instead (section 4.4).
 
 4.3 Forwarding
 --------------
@@ -285,8 +288,10 @@ every older operation.
 
 Updates wait in a four-entry write queue. An entry holds a set, a mask of
 ways and one word for each way. The oldest entry is written to the macros in
-any cycle in which B0 issues no lookup, and in a cycle with a lookup
-waiting when the queue is full. An update that changes only nru bits enters
+any cycle in which B0 issues no lookup read, interlock stalls included. A
+word replaced by forwarding is neither counted as an error nor scrubbed.
+``EVICT`` of an owner's last line writes the initialization word (section
+2.2), so the tag is cleared. An update that changes only nru bits enters
 the queue only when the queue is empty. A write-back of corrected words
 (``SCRUB`` set) joins the update of the same lookup, or forms an entry of its
 own when the lookup writes nothing.
@@ -326,6 +331,12 @@ Each bank keeps a busy table in flops with ``TRACKERS`` entries. An entry
 holds a set, a way, a tracker number, its generation, a recall flag and a
 reserved flag. A ``SNOOP`` lookup writes an entry at B4. A completion clears
 its tracker's entry at B4, or marks it reserved when ``req_waiters`` is set.
+
+A completion clears or reserves its tracker's entry by tracker number. A
+clear leaves the busy table alone. Because the table is indexed by tracker
+number, a freed tracker that is granted again and stamped in the same bank
+before its oldest waiter replays overwrites the reservation. That waiter
+then loses only its priority, not its place in the conflict queue.
 
 5.2 Busy ways
 -------------
@@ -403,6 +414,28 @@ time by the configuration decoder, in order of arrival. Bank registers are
 reached over the bank's ``cfg_`` port. ``BANK_CLEAR`` is sent to the bank as
 a clear operation on ``req_``. The register map is in the Matara-DIR
 Interface Specification.
+
+7.1 Bank results
+----------------
+
+The bank result fields for each kind are listed below. Every kind copies
+the request fields (op, set, tag, line, agent, transaction).
+
+.. table:: Result fields by kind
+
+   ============  ===============================  =====================  =====================
+   Kind          ``res_way``                      ``res_tracker``, gen   Entry fields
+   ============  ===============================  =====================  =====================
+   ``DONE``      hit or fill way, 0 on a miss     0                      entry after the lookup
+   ``SNOOP``     hit way or victim                stamped                final entry
+   ``BUSY``      way whose tracker is awaited     awaited                0
+   ``MCHECK``    0                                0                      0
+   ``COMPLETE``  ``req_way``                      ``req_tracker``        written entry
+   ``CLEARED``   ``req_way``                      0                      0
+   ``RETRY``     hit, fill or victim way          0                      0
+   ============  ===============================  =====================  =====================
+
+The ``res_snp_`` fields and ``res_recall`` are 0 except for ``SNOOP``.
 
 8. Reset, clocking and modes
 ============================

@@ -101,4 +101,22 @@ package dir_pkg;
   localparam logic [2:0] BREG_UE       = 3'd3;
   localparam logic [2:0] BREG_ERR_INJ  = 3'd4;
 
+  // ---- bank entry and code ------------------------------------------
+
+  localparam int WAY_W        = 3;
+  localparam int LINES        = 4;
+  localparam int LINE_W       = 2;
+  localparam int PRESENT_LSB  = 30;
+  localparam int VECTOR_LSB   = 40;
+  localparam int CHECK_W      = 6;
+  localparam int WQ_PTR_W     = 2;
+  localparam int ERR_COUNT_W  = 8;
+
+  // Invalid entry with nru set, as written by the sweep and by a clear.
+  localparam logic [ENTRY_W-1:0] INIT_ENTRY = {1'b1, {(ENTRY_W-1){1'b0}}};
+
+  // INIT_ENTRY encoded: entry bit 56 sits at position 63, so every
+  // check bit and the overall parity are set.
+  localparam logic [WORD_W-1:0]  INIT_WORD  = 64'h8000_0001_0001_0117;
+
 endpackage
