@@ -52,6 +52,16 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 against   = "mean"
 
+# Scan shift: the chains cross into the top at the same 70% share.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+against   = "mean"
+
 # ---- macros --------------------------------------------------------
 
 [[macro]]

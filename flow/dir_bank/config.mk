@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# config.mk   directory bank partition flow settings
+# ------------------------------------------------------------------
+
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+export WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
+
+include $(PROJECT_ROOT)/flow/outline.mk
+
+export PLATFORM     = asap7
+export DESIGN_NAME  = dir_bank
+
+# ---- floorplan variant ---------------------------------------------
+
+# One row of eight macros across the middle, or two rows of four.
+export BANK_MACRO_ROWS ?= 1
+ifeq ($(BANK_MACRO_ROWS),2)
+export FLOW_VARIANT ?= two_rows
+endif
+
+# ---- macros ---------------------------------------------------------
+
+export MACRO_DIR       = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(MACRO_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---- synthesis -----------------------------------------------------
+
+export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(PROJECT_ROOT)/flow/constraints/dir_bank.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The platform's list of barred cells is replaced, since its own
+# assignment would win over a plain one here. DFFHQx4 has no scan twin,
+# and ICG* keeps the instantiated ICGx1 clock gates as they are.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Synthesis alone also bars SLVT. Given all three flavours, ABC mapped
+# over a third of the cells to SLVT against a limit of 25%, and the
+# repair steps later bring SLVT in only where a path needs it.
+ifneq ($(filter do-yosys%,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
+
+# ---- corners -------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---- floorplan -----------------------------------------------------
+
+# Target for the placed design: cells, taps and macros over the core.
+export CORE_UTILIZATION     = 52
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/bank_outline.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/bank_pdn.tcl
+
+# Least channel width, which the slice outline may widen, and the share
+# of the height beside the macro row that the north band takes.
+export BANK_CHANNEL_UM      = 9.5
+export BANK_NORTH_SHARE     = 0.35
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/bank_macros.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+
+# The macro placer still runs after the script and must find every
+# macro fixed and within the core, so it gets no halo of its own.
+export MACRO_PLACE_HALO     = 0 0
+
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/bank_fences.tcl
+export BANK_PORT_BAND_UM    = 2.7
+export BANK_SOUTH_FENCE     = u_busy
+export BANK_FENCE_DENSITY   = 0.5
+
+# ---- placement -----------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/bank_pins.tcl
+export PLACE_DENSITY                 = 0.45
+
+# improve_placement moves fenced cells out of their regions (DPL-0008 on
+# the busy table), so the detailed placer only legalizes.
+export ENABLE_DPO                    = 0
+
+# ---- routing -------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------
+# config.mk   directory slice top-level flow settings
+# ------------------------------------------------------------------
+
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+export WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
+
+include $(PROJECT_ROOT)/flow/outline.mk
+
+export PLATFORM     = asap7
+export DESIGN_NAME  = dir_slice
+
+# ---- macros ---------------------------------------------------------
+
+# The bank is a hardened macro here, read from its own run's abstract.
+export BANK_VARIANT    ?= base
+export BANK_RESULTS     = $(WORK_HOME)/results/asap7/dir_bank/$(BANK_VARIANT)
+export MACRO_DIR        = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS  = $(MACRO_DIR)/lef/fakeregfile_64x64.lef $(BANK_RESULTS)/dir_bank.lef
+export ADDITIONAL_LIBS  = $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib $(BANK_RESULTS)/dir_bank_slow.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ---- synthesis -----------------------------------------------------
+
+# The bank is read as its abstract, so its own top and its SRAM wrapper
+# stay out of the sources.
+export VERILOG_FILES          ?= $(filter-out %/dir_bank.sv %/sram_1rw_256x64.sv, \
+                                   $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = $(PROJECT_ROOT)/flow/constraints/dir_slice.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The platform's list of barred cells is replaced, since its own
+# assignment would win over a plain one here. DFFHQx4 has no scan twin,
+# and ICG* keeps the instantiated ICGx1 clock gates as they are.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Synthesis alone also bars SLVT. Given all three flavours, ABC mapped
+# over a third of the cells to SLVT against a limit of 25%, and the
+# repair steps later bring SLVT in only where a path needs it.
+ifneq ($(filter do-yosys%,$(MAKECMDGOALS)),)
+override DONT_USE_CELLS += *_ASAP7_75t_SL
+endif
+
+# ---- corners -------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib $(BANK_RESULTS)/dir_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib $(BANK_RESULTS)/dir_bank_fast.lib
+
+# ---- floorplan -----------------------------------------------------
+
+# The outline follows from the banks and the figures in outline.mk.
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/slice_outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+# The macro placer still runs after the script and must find every
+# macro fixed and within the core, so it gets no halo of its own.
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+# ---- placement -----------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/slice_pins.tcl
+export PLACE_DENSITY                 = 0.55
+
+# ---- routing -------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
