@@ -183,3 +183,21 @@ the testbench's run list.
      - An exclusive snoop expects acks only when the owner is live within
        its group's population, and completes at activation otherwise.
      - ``test=directed``
+   * - DR-22
+     - At two lookups a cycle, two snooping lookups of one bank within the
+       seven-cycle refill loop empty a stock of two. B0 then holds lookups
+       in about a tenth of the cycles, and the workload reached only 1,930
+       lookups per 1,000 cycles.
+     - high
+     - A stock of three tracker numbers in each bank, and dispatch able to
+       queue one response from each bank in a cycle.
+     - ``test=workload``, ``test=trackers``
+   * - DR-23
+     - Every tracker is active and a bank's request buffer is full of
+       lookups that wait on its empty stock, so the completion that would
+       free a tracker finds no request credit, and the slice hangs.
+     - high
+     - The top sends a lookup only while it holds two bank request credits,
+       keeping the last for completions and clears, and a lookup held on the
+       stock issues when a completion is queued behind it.
+     - ``test=trackers``

@@ -409,9 +409,9 @@ A configuration access takes effect in the cycle after the bank registers it.
 the second cycle after that read is registered, and holds it until the next
 read. The top issues at most one configuration access every four cycles.
 
-Tracker grants need no credit. The top never holds more than two grants
-outstanding for a bank: it sends two after reset ends, and one more for each
-``SNOOP`` result that it takes from that bank.
+Tracker grants need no credit. The top never holds more than three grants
+outstanding for a bank: it sends three after reset ends, and one more for
+each ``SNOOP`` result that it takes from that bank.
 
 4.3 Result kinds
 ----------------

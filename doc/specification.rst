@@ -352,10 +352,14 @@ rules 2 and 5 of section 3.2.
 5.3 Tracker stock
 -----------------
 
-The top grants each bank a stock of two tracker numbers with their
+The top grants each bank a stock of three tracker numbers with their
 generations on ``req_grant_``. B4 stamps a ``SNOOP`` lookup with the first
 number in stock and removes it. The top grants one more for every ``SNOOP``
-result that it takes.
+result that it takes. The refill takes about seven cycles from B4 through
+dispatch and the north spine, and a stock of two emptied whenever two
+snooping lookups fell inside that loop, which held B0 in about a tenth of
+the cycles of the sustained workload. With three, 12 of the 32 trackers
+wait in stocks and at most 20 are active at once.
 
 5.4 Conflict queue and replay
 -----------------------------
@@ -383,6 +387,28 @@ one tracker is activated in a cycle. The payload word (region, way,
 requester, transaction number) is written to the payload register file, and
 the final entry, line and opcode are kept in the tracker's flops.
 
+The final entry of a snooping lookup follows from its opcode, requester and
+line (section 3.2), so the tracker keeps those three and rebuilds the entry
+for the completion.
+
+The payload word and the conflict-queue word are listed below, by bits.
+
+.. table:: Register-file words
+
+   ==================  ========  ===================================
+   Word                Bits      Field
+   ==================  ========  ===================================
+   tracker payload     37:0      region ``R``
+   tracker payload     40:38     way
+   tracker payload     46:41     requester
+   tracker payload     62:47     transaction number
+   tracker payload     63        reserved, 0
+   conflict queue      1:0       lookup opcode
+   conflict queue      7:2       agent
+   conflict queue      23:8      transaction number
+   conflict queue      63:24     line address ``PA[45:6]``
+   ==================  ========  ===================================
+
 6.2 Expected acks
 -----------------
 
@@ -402,8 +428,9 @@ Each ack port delivers at most one ack a cycle, and both can hit one tracker
 in the same cycle. The tracker's counter subtracts 0, 1 or 2 and tests for
 zero in the cycle in which the acks are registered. An ack for an idle
 tracker, or with another generation, is dropped and counted in
-``STALE_ACKS``. When the counter reaches zero, the payload word is read and
-the completion is queued to the bank. The tracker's generation advances
+``STALE_ACKS``, and so is an ack that would take the counter below zero.
+When the counter reaches zero, the payload word is read and the completion
+is queued to the bank. The tracker's generation advances
 when it is freed.
 
 7. Configuration
@@ -411,9 +438,14 @@ when it is freed.
 
 Configuration packets are taken aside by the ingress and handled one at a
 time by the configuration decoder, in order of arrival. Bank registers are
-reached over the bank's ``cfg_`` port. ``BANK_CLEAR`` is sent to the bank as
-a clear operation on ``req_``. The register map is in the Matara-DIR
-Interface Specification.
+reached over the bank's ``cfg_`` port. A bank register write is answered
+when it is sent, and a read after a fixed wait of eight cycles.
+``BANK_CLEAR`` is sent to the bank as a clear operation on ``req_`` and is
+answered when its ``CLEARED`` result is dispatched. A ``GROUP_POP`` write
+takes the set of trackers to wait for two cycles after the write takes
+effect. An unknown opcode is answered by ``ERROR`` that copies the agent,
+the transaction number and flit bits 41:26. The register map is in the
+Matara-DIR Interface Specification.
 
 7.1 Bank results
 ----------------
@@ -498,8 +530,9 @@ from each port a cycle, port 0 first, and appends each lookup to its bank's
 configuration queue. A flit that cannot be appended waits in its port
 buffer, and the port's credit is returned when the flit leaves the buffer.
 A lookup is held in its port buffer while the lookups in flight could fill
-the conflict queue (section 5.4). Replays are appended to their bank's
-request queue ahead of the queue's new lookups.
+the conflict queue (section 5.4). Replays wait in a 2-entry replay queue for each
+bank and are sent after completions and ahead of new lookups. A replay of a
+``RETRY`` carries no awaited tracker (``req_replay`` 0).
 
 A request queue sends its head to the bank while it holds at least two bank
 request credits. Completions and clears for a bank are queued in a separate
@@ -513,14 +546,19 @@ take the completion that refills it.
 Each bank's results wait in a 6-entry result buffer. Dispatch takes at most
 one result from each buffer a cycle, serving the banks round robin, and in
 one cycle at most one ``SNOOP`` result, one ``BUSY`` or ``RETRY`` result,
-and two results that need a response. The result's credit is returned to
-its bank when dispatch takes it.
+and one result that needs a response from each bank. Room in the response
+queue is judged after the previous cycle's releases. The result's credit is
+returned to its bank when dispatch takes it.
 
 9.4 Responses and snoops
 ------------------------
 
-Response flits wait in an 8-entry response queue and leave on response port
-0, then port 1, while the port holds a credit. Snoop flits wait in a 4-entry
+Response flits wait in an 8-entry response queue, which takes up to four
+flits a cycle, and leave on response port 0, then port 1, while the port
+holds a credit. Two lookups a cycle need exactly two responses a cycle, so
+the response ports can afford no idle slot, and dispatch must be able to
+queue more than two responses in a cycle to make up for cycles in which it
+found fewer. Snoop flits wait in a 4-entry
 snoop queue and leave on snoop port 0, then port 1, likewise. Dispatch takes
 no result whose flit could not be queued.
 

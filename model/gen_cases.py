@@ -197,6 +197,11 @@ class Cases:
         self.model.stale_ack()
         return self.control(STALE, self.records.index(record), delta, port)
 
+    def extra_ack(self, record):
+        """One ack beyond the expected count, sent after the record's last ack."""
+        self.model.stale_ack()
+        return self.control(STALE, self.records.index(record), 0, 1 << 9)
+
     def stale_absolute(self, tracker, gen, port=0):
         self.model.stale_ack()
         return self.control(STALE, 0, 0, port | 1 << 8 | tracker << 16 | gen << 22)
@@ -301,6 +306,14 @@ def read_registers(cases):
             cases.cfg_rd(bank_reg(b, offset))
 
 
+def error_counts(cases):
+    """No word is corrected or lost where no error was injected."""
+    cases.barrier()
+    for b in range(BANKS):
+        cases.cfg_rd(bank_reg(b, CE_COUNT))
+        cases.cfg_rd(bank_reg(b, UE_COUNT))
+
+
 def fill_set(cases, bank, set_index, tags, op=RD_X, first_agent=0, **options):
     regions = []
     for i, tag in enumerate(tags):
@@ -325,6 +338,10 @@ def directed():
     c.cfg_wr(0x3F, 1)
     for opcode in (0x0, 0x4, 0x6, 0x7, 0xA, 0xC, 0xF):
         c.request(opcode, 17, 0x12345678)
+    for opcode, address in ((0x4, 0x11), (0xA, 0x12), (0x0, 0x03), (0xF, 0x21), (0x7, 0x26),
+                            (0xB, 0x24), (0xC, 0x10), (0xD, 0x3A), (0xE, 0x20)):
+        c.request(opcode, 18, address | 0x1A << 8)
+    read_registers(c)
     c.cfg_wr(3, 5)
     c.cfg_rd(3)
     c.cfg_wr(3, 3)
@@ -340,7 +357,12 @@ def directed():
     c.cfg_wr(REG_STALE_ACKS, 0x33)
     c.cfg_wr(bank_reg(3, ERR_INJ), 0xE5)
     c.cfg_rd(bank_reg(3, ERR_INJ))
+    c.cfg_wr(bank_reg(3, ERR_INJ), 0xFF)
+    c.cfg_rd(bank_reg(3, ERR_INJ))
     c.cfg_wr(bank_reg(3, ERR_INJ), 0)
+    c.cfg_rd(bank_reg(3, ERR_INJ))
+    for b in range(BANKS):
+        c.cfg_rd(bank_reg(b, BANK_CLEAR))
 
     # outcome table, one region walked through every row
     x = region(0, 3, 0x0101)
@@ -507,6 +529,58 @@ def directed():
     c.lookup(RD_S, 5, p, 1)
     c.cfg_rd(bank_reg(2, UE_COUNT))
 
+    # a clear of a busy way leaves the busy entry to its completion
+    w = region(2, 60, 0x0F00)
+    c.lookup(RD_S, 4, w, 0)
+    c.lookup(RD_S, 44, w, 2)
+    hold = c.lookup(RD_X, 8, w, 1, hold=True)
+    c.wait_snoop(hold)
+    c.cfg_wr(REG_CLEAR_SET, 60)
+    c.cfg_wr(bank_reg(2, BANK_CLEAR), 0)
+    c.lookup(RD_S, 12, region(2, 60, 0x0F01), 0)
+    c.lookup(RD_X, 16, region(2, 60, 0x0F02), 3)
+    c.release(hold)
+    c.wait_rsp(hold)
+    c.lookup(RD_S, 8, w, 1)
+    c.lookup(RD_S, 20, w, 1)
+
+    # every population value in every group reads back
+    for value in (0, 1, 2, 3, 4):
+        for g in range(GROUPS):
+            c.cfg_wr(g, (value + g) % 5)
+        for g in range(GROUPS):
+            c.cfg_rd(g)
+    for g in range(GROUPS):
+        c.cfg_wr(g, 4)
+
+    # an owner's evict keeps the other present line, in every way
+    for b in range(BANKS):
+        regions = [region(b, 100, 0x0F80 + 16 * b + w) for w in range(WAYS)]
+        owners = [(13 * b + 5 * w) % 64 for w in range(WAYS)]
+        for w, r in enumerate(regions):
+            c.lookup(RD_X, owners[w], r, w % 4)
+        for rnd in range(4):
+            for w, r in enumerate(regions):
+                kept = (w + rnd) % 4
+                dropped = (kept + 1 + rnd % 3) % 4
+                c.lookup(RD_X, owners[w], r, dropped)
+                c.lookup(EVICT, owners[w], r, dropped)
+                owners[w] = (owners[w] + 32 + rnd) % 64
+                c.lookup(RD_X, owners[w], r, (kept + 1) % 4)
+
+    # with no not-recently-used way enabled, the lowest enabled way is the victim
+    for b in range(BANKS):
+        s = 120 + b
+        tags = [0x1000 + 16 * b + w for w in range(WAYS)]
+        owners = fill_set(c, b, s, tags, first_agent=b)
+        for w, r in enumerate(owners):
+            c.lookup(RD_X, (w * 5 + b + 40) % 64, r, 3)
+        expect(all(e.nru == 0 for e in c.model.banks[b].sets[s]), "nru bits not all clear")
+        for w in range(WAYS):
+            c.cfg_wr(bank_reg(b, WAY_EN), (0xFF << w) & 0xFF)
+            c.lookup(RD_S, (w * 7 + b) % 64, region(b, s, 0x1100 + 16 * b + w), w % 4)
+        c.cfg_wr(bank_reg(b, WAY_EN), 0xFF)
+
     # final states by probing
     for r in (x, y, z, newcomer, other):
         c.lookup(RD_X, 62, r, 0)
@@ -598,6 +672,7 @@ def random_mix(seed=1, count=1100):
             c.cfg_rd(bank_reg(i % 4, UE_COUNT), blocking=False)
     c.barrier()
     traffic.probe()
+    error_counts(c)
     print("random mix outcomes", traffic.stats)
     return c
 
@@ -609,7 +684,8 @@ def random_mix(seed=1, count=1100):
 def reset_cases():
     c = Cases("reset", 3)
     standard_settings(c, ack_delay=6, window=32)
-    traffic = Traffic(c, sets_per_bank=2, tags_per_set=10)
+    agents = [a for a in range(64) if a >> 2 != 5]
+    traffic = Traffic(c, sets_per_bank=2, tags_per_set=10, agents=c.random.sample(agents, 20))
 
     # in mid-traffic, then a lookup at the first request credit
     traffic.run(70)
@@ -688,8 +764,10 @@ def errors_cases():
     # correctable word, counted on every read until scrubbed
     a = region(0, 5, 0x2000)
     c.cfg_wr(bank_reg(0, ERR_INJ), 0x08)
+    c.cfg_rd(bank_reg(0, ERR_INJ))
     c.lookup(RD_S, 4, a, 0)
     expect(c.model.banks[0].sets[5][0].corrected, "single injection missed")
+    c.cfg_rd(bank_reg(0, ERR_INJ))
     c.lookup(RD_S, 4, a, 0)
     c.lookup(RD_S, 5, a, 0)
     c.lookup(EVICT, 9, a, 0)
@@ -764,6 +842,7 @@ def errors_cases():
     c.release(hold)
     c.wait_rsp(hold)
     expect(c.model.banks[3].sets[11][way].poison, "recall injection missed")
+    c.cfg_rd(bank_reg(3, ERR_INJ))
     c.lookup(RD_X, 33, newcomer, 1)
     c.lookup(RD_S, 37, owners[(way + 1) % 8], 0)
     c.lookup(RD_S, 41, region(3, 11, 0x2401), 0)
@@ -798,7 +877,96 @@ def errors_cases():
     c.cfg_wr(bank_reg(0, UE_COUNT), 1)
     c.cfg_rd(bank_reg(0, UE_COUNT))
     c.cfg_rd(bank_reg(1, CE_COUNT))
+    injection_writes(c)
+    poisoned_tags(c)
+    corrected_ways(c)
     return c
+
+
+def corrected_ways(c):
+    """A word with one flipped bit still hits, in every way of every bank."""
+    for b in range(BANKS):
+        for way in range(WAYS):
+            s = 140 + 8 * b + way
+            tags = [0x2800 + 64 * b + 8 * way + i for i in range(way + 1)]
+            for i, tag in enumerate(tags):
+                if i == way:
+                    c.cfg_wr(bank_reg(b, ERR_INJ), 0x08 | way)
+                c.lookup(RD_X, (11 * i + way + b) % 64, region(b, s, tag), i % 4)
+            expect(c.model.banks[b].sets[s][way].corrected, "way %d was not corrupted" % way)
+            c.lookup(RD_X, (way + 33) % 64, region(b, s, tags[way]), 1)
+        c.cfg_rd(bank_reg(b, CE_COUNT))
+        c.cfg_rd(bank_reg(b, UE_COUNT))
+
+
+def poisoned_tags(c):
+    """A poisoned word never hits, not even on the tag that its corruption shows."""
+    for way in range(WAYS):
+        s = 60 + 7 * way
+        tags = [0x2700 + 16 * way + i for i in range(way + 1)]
+        for i, tag in enumerate(tags):
+            if i == way:
+                c.cfg_wr(bank_reg(3, ERR_INJ), 0x10 | way)
+            c.lookup(RD_X, (9 * i + way) % 64, region(3, s, tag), i % 4)
+        expect(c.model.banks[3].sets[s][way].poison, "way %d was not poisoned" % way)
+        shown = c.model.banks[3].sets[s][way].tag ^ 3
+        c.lookup(RD_S, 50, region_from(3, s, shown), 0)
+        c.lookup(RD_X, 51, region_from(3, s, shown), 1)
+        c.cfg_rd(bank_reg(3, ERR_INJ))
+        c.cfg_wr(REG_CLEAR_SET, s)
+        c.cfg_wr(bank_reg(3, BANK_CLEAR), way)
+        c.lookup(RD_S, 52, region_from(3, s, shown), 2)
+    c.cfg_rd(bank_reg(3, UE_COUNT))
+
+
+def injection_writes(c):
+    """An armed injection fires on an nru-only update, a scrub and a clear."""
+    bank = c.model.banks[1]
+    n = [region(1, 40, 0x2600 + i) for i in range(4)]
+    for r in n[:3]:
+        c.lookup(RD_S, 8, r, 0)
+    expect([e.nru for e in bank.sets[40][:3]] == [1, 0, 0], "nru bits not as planned")
+
+    # nru-only update of way 2
+    c.cfg_wr(bank_reg(1, ERR_INJ), 0x12)
+    c.cfg_rd(bank_reg(1, ERR_INJ))
+    c.lookup(RD_S, 9, n[0], 0)
+    expect(bank.sets[40][2].poison, "nru-only write missed the injection")
+    c.cfg_rd(bank_reg(1, ERR_INJ))
+    c.lookup(RD_S, 10, n[2], 0)
+    c.lookup(RD_X, 11, n[3], 1)
+    c.cfg_wr(REG_CLEAR_SET, 40)
+    c.cfg_wr(bank_reg(1, BANK_CLEAR), 2)
+    c.cfg_rd(bank_reg(1, UE_COUNT))
+
+    # scrub write-back of way 1
+    c.cfg_wr(bank_reg(1, ERR_INJ), 0x09)
+    c.lookup(RD_S, 16, n[1], 0)
+    expect(bank.sets[40][1].corrected, "update of way 1 missed the injection")
+    c.cfg_wr(bank_reg(1, BANK_CTRL), 0x01)
+    c.cfg_wr(bank_reg(1, CE_COUNT), 0)
+    c.cfg_wr(bank_reg(1, ERR_INJ), 0x09)
+    c.cfg_rd(bank_reg(1, ERR_INJ))
+    c.lookup(RD_S, 16, n[1], 0)
+    expect(bank.sets[40][1].corrected, "scrub write missed the injection")
+    c.cfg_rd(bank_reg(1, ERR_INJ))
+    c.lookup(RD_S, 17, n[1], 0)
+    c.lookup(RD_S, 18, n[1], 0)
+    expect(not bank.sets[40][1].corrected, "scrub left a corrected word")
+    c.cfg_rd(bank_reg(1, CE_COUNT))
+    c.cfg_wr(bank_reg(1, BANK_CTRL), 0x00)
+
+    # clear of way 3
+    c.cfg_wr(bank_reg(1, ERR_INJ), 0x13)
+    c.cfg_wr(bank_reg(1, BANK_CLEAR), 3)
+    expect(bank.sets[40][3].poison, "clear missed the injection")
+    c.cfg_rd(bank_reg(1, ERR_INJ))
+    c.lookup(RD_S, 20, n[3], 0)
+    c.lookup(RD_S, 20, n[0], 0)
+    c.cfg_wr(bank_reg(1, BANK_CLEAR), 3)
+    c.cfg_rd(bank_reg(1, ERR_INJ))
+    c.lookup(RD_S, 20, n[3], 0)
+    c.cfg_wr(bank_reg(1, UE_COUNT), 0)
 
 
 # ------------------------------------------------------------------
@@ -829,6 +997,26 @@ def config_cases():
     c.lookup(RD_S, 50, g, 3)
     last = c.lookup(RD_X, 8, g, 0)
     c.stale(last, 0)
+    c.cfg_rd(REG_STALE_ACKS)
+
+    # acks beyond the expected count are stale
+    e = region(0, 31, 0x3002)
+    c.lookup(RD_S, 16, e, 0)
+    c.lookup(RD_S, 28, e, 0)
+    hold = c.lookup(RD_X, 20, e, 1, hold=True)
+    c.wait_snoop(hold)
+    c.cfg_wr(REG_STALE_ACKS, 0)
+    c.extra_ack(hold)
+    c.extra_ack(hold)
+    c.release(hold)
+    c.wait_rsp(hold)
+    c.cfg_rd(REG_STALE_ACKS)
+    single = c.lookup(RD_X, 24, e, 2, hold=True)
+    c.wait_snoop(single)
+    c.extra_ack(single)
+    c.extra_ack(single)
+    c.release(single)
+    c.wait_rsp(single)
     c.cfg_rd(REG_STALE_ACKS)
 
     # a raised population under an active tracker
@@ -979,6 +1167,7 @@ def contention_cases():
         c.lookup(RD_S, 54 + b, r, 0)
     c.wait_rsp(bystander)
     c.cfg_rd(REG_STALE_ACKS)
+    error_counts(c)
     return c
 
 
@@ -1038,10 +1227,153 @@ def trackers_cases():
     c.barrier()
     for r in prepared[:8]:
         c.lookup(RD_X, 63, r, 0)
+
+    busy_table_round(c, 0, range(128, 192))
+    busy_table_round(c, 1, [s for s in range(192, 256) if s != 200])
+    for bank in range(BANKS):
+        reservation_sweep(c, bank)
+    error_counts(c)
     return c
 
 
+def reservation_sweep(c, bank):
+    """One bank takes every tracker it can get, and each reservation is held open."""
+    count = TRACKERS_EXPECTED - STOCK * BANKS
+    sets = c.random.sample([s for s in range(1, SETS, 2) if s != 9], count + 6 + STOCK)
+    regions = [region(bank, s, 0x5600 + 32 * bank + i) for i, s in enumerate(sets[:count])]
+    owners = [(7 * i + bank) % 64 for i in range(count)]
+    readers = [(owner + 4 * (1 + i % 13)) % 64 for i, owner in enumerate(owners)]
+    for i, r in enumerate(regions):
+        c.lookup(RD_X, owners[i], r, i % 4, port=i % 2, blocking=False)
+    c.barrier()
+    extra = [region(bank, s, 0x5680 + 32 * bank + k) for k, s in enumerate(sets[count:])]
+
+    # completions that land in a backlog of same-set lookups
+    c.lookup(RD_S, 40, extra[0], 0)
+    primers = []
+    for k in range(1, 5):
+        c.lookup(RD_X, 50 + k, extra[k], 3)
+        primers.append(c.lookup(RD_S, 30 + k, extra[k], 0, hold=True))
+        c.wait_snoop(primers[-1])
+    for k in range(10):
+        c.lookup(RD_S, 40, extra[0], 0, blocking=False)
+        if k % 2 and k // 2 < len(primers):
+            c.release(primers[k // 2])
+    c.barrier()
+
+    # one at a time, so that each finds a tracker in stock, while the other
+    # banks keep theirs
+    held = []
+    for i, r in enumerate(regions):
+        held.append(c.lookup(RD_S, readers[i], r, (i + 2) % 4, hold=True))
+        if i < count - 4:
+            c.wait_snoop(held[-1])
+        else:
+            c.wait(30)
+    c.check_active(count)
+
+    # with the stock empty even a lookup that needs no tracker waits
+    spare = []
+    for k in range(5, 5 + STOCK):
+        c.lookup(RD_X, 36 + k, extra[k], 1)
+        spare.append(c.lookup(RD_S, 41 + k, extra[k], 2, hold=True))
+        c.wait_snoop(spare[-1])
+    stalled = c.lookup(RD_S, 40, extra[0], 0, blocking=False)
+    c.wait(40)
+    c.quiet(stalled)
+    for record in spare:
+        c.release(record)
+        c.wait_rsp(record)
+    c.wait_rsp(stalled)
+
+    # each probe waits on its entry, the first at the queue head
+    probes = [c.lookup(RD_S, readers[i] ^ 1, r, (i + 2) % 4, port=i % 2, blocking=False)
+              for i, r in enumerate(regions)]
+    c.wait(40)
+    for record in probes:
+        c.quiet(record)
+
+    # a reservation stays while its waiter is stuck behind the head, and a
+    # new lookup arriving meanwhile must wait for it
+    late = []
+    for i in reversed(range(1, count)):
+        c.release(held[i])
+        c.wait_rsp(held[i])
+        late.append(c.lookup(RD_X, (readers[i] + 32) % 64, regions[i], 1, blocking=False))
+        c.wait(12)
+        c.quiet(probes[i])
+    c.wait(20)
+    for record in late:
+        c.quiet(record)
+    c.release(held[0])
+    c.barrier()
+
+    # no reservation outlives its waiter's replay, so with the queue head
+    # blocked every region still answers a lookup that needs no tracker
+    blocker = extra[5 + STOCK]
+    c.lookup(RD_X, 60, blocker, 0)
+    hold = c.lookup(RD_S, 1, blocker, 1, hold=True)
+    c.wait_snoop(hold)
+    waiter = c.lookup(RD_X, 2, blocker, 2, blocking=False)
+    c.wait(30)
+    c.quiet(waiter)
+    c.lookup(RD_S, readers[0], regions[0], (0 + 2) % 4)
+    for i in range(1, count):
+        c.lookup(RD_S, (readers[i] + 32) % 64, regions[i], 1)
+    c.release(hold)
+    c.barrier()
+
+
 TRACKERS_EXPECTED = 32
+STOCK             = 3
+
+
+def busy_table_round(c, number, set_range):
+    """Every tracker busy at once, then busy entries probed, reserved and released."""
+    rnd = c.random
+    count = 40
+    sets = {b: rnd.sample(list(set_range), count // 4 + 1) for b in range(BANKS)}
+    regions = [region(i % 4, sets[i % 4][i // 4], 0x5400 + 64 * number + i) for i in range(count)]
+
+    def agent(i, offset):
+        return (5 * i + offset) % 64
+
+    for i, r in enumerate(regions):
+        c.lookup(RD_X, agent(i, 0), r, i % 4, port=i % 2, blocking=False)
+    c.barrier()
+    held = [c.lookup(RD_S, agent(i, 16), r, (i + 1) % 4, port=i % 2, hold=True)
+            for i, r in enumerate(regions)]
+    c.wait(300)
+    c.check_active(TRACKERS_EXPECTED)
+
+    # half completes without waiters
+    order = list(range(count)) if number == 0 else list(reversed(range(count)))
+    released = order[:count // 2]
+    for i in released:
+        c.release(held[i])
+        c.wait(4)
+    c.barrier(count // 2)
+    chained = [i for i in range(count) if i not in released]
+    for i in chained:
+        c.wait_snoop(held[i])
+
+    # every other busy entry is still busy after those completions
+    probes = [c.lookup(RD_X, agent(i, 32), regions[i], 0, port=k % 2, blocking=False)
+              for k, i in enumerate(chained)]
+    c.wait(40)
+    for record in probes:
+        c.quiet(record)
+
+    # each completes with a waiter, and a lookup arriving meanwhile queues
+    # behind it, and behind the probes still waiting at the queue head
+    for i in chained:
+        c.release(held[i])
+        c.lookup(RD_S, agent(i, 40), regions[i], 1, blocking=False)
+        c.wait(30)
+    c.barrier()
+    for i, r in enumerate(regions):
+        c.lookup(RD_S, agent(i, 56), r, 3, port=i % 2, blocking=False)
+    c.barrier()
 
 
 # ------------------------------------------------------------------
@@ -1197,7 +1529,7 @@ def throughput_cases(name, evenly, figure, minimum, seed, lookups=3000, warm=400
         kind = sequences[b].pop()
         counts[kind] += 1
         pools.request(b, kind, i % 2)
-    c.barrier()
+    error_counts(c)
     print("%s mix: %s" % (name, ", ".join("%s %.1f%%" % (MIX_NAMES[k], 100.0 * v / total)
                                           for k, v in counts.items())))
     return c
@@ -1254,6 +1586,44 @@ def sequential_cases():
     c.rate(first, 40, FIG_SAME_SET, 450)
     c.barrier()
 
+    # updates to two sets of one bank in every cycle fill the write queue
+    pair = {s: [region(2, s, 0x7380 + 4 * (s & 1) + w) for w in range(4)] for s in (70, 71)}
+    for s, regions in pair.items():
+        for w, r in enumerate(regions):
+            c.lookup(RD_S, 0, r, w)
+    c.cfg_wr(bank_reg(2, CE_COUNT), 0)
+    k = 0
+    for group in range(1, 7):
+        for w in range(4):
+            for s in (70, 71):
+                c.lookup(RD_S, 4 * group + w, pair[s][w], 3 - w, port=k % 2, blocking=False)
+                k += 1
+    c.barrier()
+    c.cfg_rd(bank_reg(2, CE_COUNT))
+    c.cfg_rd(bank_reg(2, UE_COUNT))
+    for s, regions in pair.items():
+        for w, r in enumerate(regions):
+            c.lookup(RD_X, 60, r, w)
+
+    # one way updated in every third lookup, so each update reads the last
+    # one from the write queue
+    triple = {s: [region(2, s, 0x73C0 + 8 * (s - 72) + w) for w in range(WAYS)] for s in (72, 73, 74)}
+    for s, regions in triple.items():
+        for w, r in enumerate(regions):
+            c.lookup(RD_S, 0, r, 3)
+    k = 0
+    for w in range(WAYS):
+        for group in range(1, 9):
+            for s in (72, 73, 74):
+                c.lookup(RD_S, 4 * group + w % 4, triple[s][w], (group + w) % 3, port=k % 2,
+                         blocking=False)
+                k += 1
+    c.barrier()
+    c.cfg_rd(bank_reg(2, CE_COUNT))
+    for s, regions in triple.items():
+        for w, r in enumerate(regions):
+            c.lookup(RD_X, 61, r, w % 4)
+
     # line-sequential stream over consecutive regions on both ports
     stream = [(0x7400 << 10) + i for i in range(96)]
     for i, r in enumerate(stream):
@@ -1266,7 +1636,7 @@ def sequential_cases():
             c.lookup(RD_S, 5, r, line, port=k % 2, blocking=False)
             k += 1
     c.mark_end(FIG_LINE_STREAM)
-    c.barrier()
+    error_counts(c)
     return c
 
 

@@ -22,12 +22,12 @@ module dir_bank_stock
   output logic [GEN_W-1:0]      head_gen
 );
 
-  logic                  grant_valid_q;
-  logic [TRACKER_W-1:0]  grant_tracker_q;
-  logic [GEN_W-1:0]      grant_gen_q;
-  logic [1:0]            valid_q;
-  logic [TRACKER_W-1:0]  tracker_q [STOCK_DEPTH];
-  logic [GEN_W-1:0]      gen_q [STOCK_DEPTH];
+  logic                    grant_valid_q;
+  logic [TRACKER_W-1:0]    grant_tracker_q;
+  logic [GEN_W-1:0]        grant_gen_q;
+  logic [STOCK_DEPTH-1:0]  valid_q;
+  logic [TRACKER_W-1:0]    tracker_q [STOCK_DEPTH];
+  logic [GEN_W-1:0]        gen_q [STOCK_DEPTH];
 
   // ---- port register ------------------------------------------------
 
@@ -47,34 +47,45 @@ module dir_bank_stock
 
   // ---- stock, entry 0 first -----------------------------------------
 
-  // The top keeps at most two grants outstanding, so a push never finds
-  // both entries full.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= 2'b00;
+  // The entries fill from entry 0 up and a pop shifts them down by one.
+  // A grant lands in the lowest entry left free by the pop. The top keeps
+  // at most STOCK_DEPTH numbers outstanding, so a grant always finds one.
+  logic [STOCK_DEPTH-1:0]  kept;
+  logic [STOCK_DEPTH-1:0]  landing;
+  logic [TRACKER_W-1:0]    kept_tracker [STOCK_DEPTH];
+  logic [GEN_W-1:0]        kept_gen [STOCK_DEPTH];
+
+  for (genvar i = 0; i < STOCK_DEPTH; i++) begin : g_entry
+    if (i + 1 < STOCK_DEPTH) begin : g_shift
+      assign kept[i]         = pop ? valid_q[i + 1]   : valid_q[i];
+      assign kept_tracker[i] = pop ? tracker_q[i + 1] : tracker_q[i];
+      assign kept_gen[i]     = pop ? gen_q[i + 1]     : gen_q[i];
     end
-    else if (pop) begin
-      valid_q <= {valid_q[1] & grant_valid_q, valid_q[1] | grant_valid_q};
+    else begin : g_last
+      assign kept[i]         = !pop & valid_q[i];
+      assign kept_tracker[i] = tracker_q[i];
+      assign kept_gen[i]     = gen_q[i];
     end
-    else if (grant_valid_q) begin
-      valid_q <= {valid_q[0], 1'b1};
+
+    if (i == 0) begin : g_first
+      assign landing[i] = grant_valid_q & !kept[i];
+    end
+    else begin : g_next
+      assign landing[i] = grant_valid_q & kept[i - 1] & !kept[i];
+    end
+
+    always_ff @(posedge clk) begin
+      tracker_q[i] <= landing[i] ? grant_tracker_q : kept_tracker[i];
+      gen_q[i]     <= landing[i] ? grant_gen_q     : kept_gen[i];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      tracker_q[0] <= valid_q[1] ? tracker_q[1] : grant_tracker_q;
-      gen_q[0]     <= valid_q[1] ? gen_q[1]     : grant_gen_q;
-      tracker_q[1] <= grant_tracker_q;
-      gen_q[1]     <= grant_gen_q;
+    if (!rst_n) begin
+      valid_q <= '0;
     end
-    else if (grant_valid_q & !valid_q[0]) begin
-      tracker_q[0] <= grant_tracker_q;
-      gen_q[0]     <= grant_gen_q;
-    end
-    else if (grant_valid_q) begin
-      tracker_q[1] <= grant_tracker_q;
-      gen_q[1]     <= grant_gen_q;
+    else begin
+      valid_q <= kept | landing;
     end
   end
 

@@ -42,23 +42,23 @@ module dir_dispatch
   output logic [5:0]                     queue_tracker,
   output logic [1:0]                     queue_gen,
 
-  // response slots
-  output logic [1:0]                     response_valid,
-  output logic [1:0][66:0]               response,
+  // response slots, one for each bank and the last for configuration
+  output logic [BANKS:0]                 response_valid,
+  output logic [BANKS:0][66:0]           response,
 
   // tracker frees and other events
-  output logic [1:0]                     free_valid,
-  output logic [1:0][5:0]                free_tracker,
+  output logic [BANKS-1:0]               free_valid,
+  output logic [BANKS-1:0][5:0]          free_tracker,
   output logic                           cleared,
-  output logic [1:0]                     retire_count
+  output logic [2:0]                     retire_count
 );
 
   // ---- result buffers ----------------------------------------------
 
   // An empty buffer is passed through, so a result is dispatched in the
   // cycle after it reaches the south spine register. The snoop fields go
-  // to a side buffer of two entries, because a bank holds at most two
-  // tracker numbers, so at most two of its SNOOP results are ever waiting.
+  // to a side buffer of STOCK_DEPTH entries, because a bank holds at most
+  // that many tracker numbers, so no more of its SNOOP results can wait.
 
   logic [BANKS-1:0]        take;
   logic [BANKS-1:0]        head_valid;
@@ -165,6 +165,7 @@ module dir_dispatch
   logic [BANKS-1:0] want_response;
   logic [BANKS-1:0] want_other;
   logic [BANKS-1:0] is_lookup;
+  logic [BANKS-1:0] is_complete;
   logic [BANKS-1:0] is_cleared;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_class
@@ -174,6 +175,7 @@ module dir_dispatch
                                                 (head_kind[b] == RES_COMPLETE));
     assign want_other[b]    = head_valid[b] && !want_snoop[b] && !want_queue[b] && !want_response[b];
     assign is_lookup[b]     = (head_kind[b] == RES_DONE) || (head_kind[b] == RES_MCHECK) || (head_kind[b] == RES_SNOOP);
+    assign is_complete[b]   = (head_kind[b] == RES_COMPLETE);
     assign is_cleared[b]    = head_valid[b] && (head_kind[b] == RES_CLEARED);
   end
 
@@ -182,18 +184,26 @@ module dir_dispatch
   // Room is reserved when a result is taken and released when its flit
   // leaves the queue, so a taken result can always be queued.
 
+  // The ports send two flits a cycle, exactly what two lookups a cycle
+  // need, so up to four responses are queued in a cycle to refill the
+  // queue after a cycle with fewer than two ready. The room is judged after
+  // the last cycle's releases, which come from a register.
+
   logic [3:0] response_reserved_q;
   logic [2:0] snoop_reserved_q;
-  logic [1:0] response_room;
+  logic [3:0] response_base;
+  logic [2:0] snoop_base;
+  logic [2:0] response_room;
   logic       snoop_room;
 
+  assign response_base = response_reserved_q - 4'(response_release);
+  assign snoop_base    = snoop_reserved_q - 3'(snoop_release);
+
   always_comb begin
-    if (response_reserved_q <= 4'd6) begin
-      response_room = 2'd2;
-    end else if (response_reserved_q == 4'd7) begin
-      response_room = 2'd1;
+    if (response_base <= 4'd4) begin
+      response_room = 3'd4;
     end else begin
-      response_room = 2'd0;
+      response_room = 3'(4'd8 - response_base);
     end
   end
 
@@ -228,60 +238,53 @@ module dir_dispatch
 
   logic [BANKS-1:0] take_snoop;
   logic [BANKS-1:0] take_queue;
-  logic [BANKS-1:0] response_first;
-  logic [BANKS-1:0] response_second;
   logic [BANKS-1:0] take_response;
   logic             take_config;
-  logic [1:0]       bank_budget;
+  logic [2:0]       bank_budget;
   logic             config_pending_q;
   logic [41:0]      config_data_q;
 
+  // A bank's response is taken while fewer responses ahead of it in the
+  // rotation are wanted than the queue has room for.
+
   for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
     logic [BANKS-1:0] responses_ahead;
+    logic [2:0]       responses_before;
 
-    assign take_snoop[b]      = want_snoop[b] && snoop_room && !(|(want_snoop & ahead[b]));
-    assign take_queue[b]      = want_queue[b] && !(|(want_queue & ahead[b]));
-    assign responses_ahead    = want_response & ahead[b];
-    assign response_first[b]  = want_response[b] && (responses_ahead == '0);
-    assign response_second[b] = want_response[b] && (responses_ahead != '0) &&
-                                ((responses_ahead & (responses_ahead - 1'b1)) == '0);
+    assign take_snoop[b]    = want_snoop[b] && snoop_room && !(|(want_snoop & ahead[b]));
+    assign take_queue[b]    = want_queue[b] && !(|(want_queue & ahead[b]));
+    assign responses_ahead  = want_response & ahead[b];
+    assign responses_before = 3'(responses_ahead[0]) + 3'(responses_ahead[1]) + 3'(responses_ahead[2]) +
+                              3'(responses_ahead[3]);
+    assign take_response[b] = want_response[b] && (responses_before < bank_budget);
   end
 
   // A waiting configuration response goes ahead of bank results.
-  assign take_config   = config_pending_q && (response_room != 2'd0);
-  assign bank_budget   = response_room - 2'(take_config);
-  assign take_response = ((bank_budget != 2'd0) ? response_first : '0) | ((bank_budget == 2'd2) ? response_second : '0);
+  assign take_config = config_pending_q && (response_room != 3'd0);
+  assign bank_budget = response_room - 3'(take_config);
 
   assign take = take_snoop | take_queue | take_response | want_other;
 
   // ---- slot selection ----------------------------------------------
 
-  // Each slot takes its result through an AND-OR of one-hot selects.
+  // The snoop and conflict-queue slots take their result through an AND-OR
+  // of one-hot selects. Each bank has a response slot of its own.
 
   logic [BANKS-1:0][121:0] snoop_candidate;
+  logic [BANKS-1:0][66:0]  response_candidate;
   logic [121:0]            snoop_slot;
-  logic [72:0]  queue_slot;
-  logic [66:0]  first_slot;
-  logic [66:0]  second_slot;
-  logic [5:0]   first_tracker;
-  logic [5:0]   second_tracker;
-  logic         first_complete;
-  logic         second_complete;
-  logic [66:0]  config_slot;
+  logic [72:0]             queue_slot;
+  logic [66:0]             config_slot;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_snoop_candidate
-    assign snoop_candidate[b] = {head[b][71:2], head_snoop[b]};
+  for (genvar b = 0; b < BANKS; b++) begin : g_candidate
+    assign snoop_candidate[b]    = {head[b][71:2], head_snoop[b]};
+    assign response_candidate[b] = {head_opcode[b], head_agent[b], head_txn[b], 1'b0, head_tag[b], head_set[b], 2'(b),
+                                    head_line[b]};
   end
 
   always_comb begin
-    snoop_slot      = '0;
-    queue_slot      = '0;
-    first_slot      = '0;
-    second_slot     = '0;
-    first_tracker   = '0;
-    second_tracker  = '0;
-    first_complete  = 1'b0;
-    second_complete = 1'b0;
+    snoop_slot = '0;
+    queue_slot = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (take_snoop[b]) begin
         snoop_slot = snoop_slot | snoop_candidate[b];
@@ -289,18 +292,6 @@ module dir_dispatch
       if (take_queue[b]) begin
         queue_slot = queue_slot | {2'(b), head_kind[b] == RES_RETRY, head_op[b], head_set[b], head_tag[b],
                                    head_line[b], head_agent[b], head_txn[b], head_tracker[b], head_gen[b]};
-      end
-      if (response_first[b]) begin
-        first_slot     = first_slot | {head_opcode[b], head_agent[b], head_txn[b], 1'b0, head_tag[b], head_set[b],
-                                       2'(b), head_line[b]};
-        first_tracker  = first_tracker | head_tracker[b];
-        first_complete = first_complete | (head_kind[b] == RES_COMPLETE);
-      end
-      if (response_second[b]) begin
-        second_slot     = second_slot | {head_opcode[b], head_agent[b], head_txn[b], 1'b0, head_tag[b], head_set[b],
-                                         2'(b), head_line[b]};
-        second_tracker  = second_tracker | head_tracker[b];
-        second_complete = second_complete | (head_kind[b] == RES_COMPLETE);
       end
     end
   end
@@ -313,19 +304,15 @@ module dir_dispatch
 
   // ---- dispatch registers ------------------------------------------
 
-  logic [1:0] retire_next;
-  logic [1:0] response_taken;
-  logic       first_bank_taken;
-  logic       second_bank_taken;
-
-  assign first_bank_taken  = |(take_response & response_first);
-  assign second_bank_taken = |(take_response & response_second);
-  assign response_taken    = 2'(take_config) + 2'(first_bank_taken) + 2'(second_bank_taken);
+  logic [2:0] retire_next;
+  logic [2:0] response_taken;
 
   always_comb begin
-    retire_next = '0;
+    retire_next    = '0;
+    response_taken = 3'(take_config);
     for (int b = 0; b < BANKS; b++) begin
-      retire_next = retire_next + 2'(take[b] && is_lookup[b]);
+      retire_next    = retire_next + 3'(take[b] && is_lookup[b]);
+      response_taken = response_taken + 3'(take_response[b]);
     end
   end
 
@@ -343,10 +330,8 @@ module dir_dispatch
     end else begin
       snoop_valid       <= |take_snoop;
       queue_valid       <= |take_queue;
-      response_valid[0] <= take_config || first_bank_taken;
-      response_valid[1] <= (take_config && first_bank_taken) || second_bank_taken;
-      free_valid[0]     <= !take_config && first_bank_taken && first_complete;
-      free_valid[1]     <= take_config ? (first_bank_taken && first_complete) : (second_bank_taken && second_complete);
+      response_valid    <= {take_config, take_response};
+      free_valid        <= take_response & is_complete;
       cleared           <= |is_cleared;
       retire_count      <= retire_next;
       config_taken      <= take_config;
@@ -370,10 +355,8 @@ module dir_dispatch
     snoop_result    <= snoop_slot;
     {queue_bank, queue_retry, queue_op, queue_set, queue_tag, queue_line, queue_agent, queue_txn, queue_tracker,
      queue_gen}     <= queue_slot;
-    response[0]     <= take_config ? config_slot : first_slot;
-    response[1]     <= take_config ? first_slot : second_slot;
-    free_tracker[0] <= first_tracker;
-    free_tracker[1] <= take_config ? first_tracker : second_tracker;
+    response        <= {config_slot, response_candidate};
+    free_tracker    <= head_tracker;
   end
 
   // ---- reservation counters ----------------------------------------
@@ -381,22 +364,17 @@ module dir_dispatch
   // The releases are known early in the cycle and the takes late, so the
   // released counts are formed first and the takes only select the sum.
 
-  logic [3:0] response_base;
-  logic [2:0] snoop_base;
-
-  assign response_base = response_reserved_q - 4'(response_release);
-  assign snoop_base    = snoop_reserved_q - 3'(snoop_release);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_reserved_q <= '0;
       snoop_reserved_q    <= '0;
     end else begin
       case (response_taken)
-        2'd0:    response_reserved_q <= response_base;
-        2'd1:    response_reserved_q <= response_base + 4'd1;
-        2'd2:    response_reserved_q <= response_base + 4'd2;
-        default: response_reserved_q <= response_base + 4'd3;
+        3'd0:    response_reserved_q <= response_base;
+        3'd1:    response_reserved_q <= response_base + 4'd1;
+        3'd2:    response_reserved_q <= response_base + 4'd2;
+        3'd3:    response_reserved_q <= response_base + 4'd3;
+        default: response_reserved_q <= response_base + 4'd4;
       endcase
       snoop_reserved_q <= (|take_snoop) ? (snoop_base + 3'd1) : snoop_base;
     end

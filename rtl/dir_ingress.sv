@@ -23,7 +23,7 @@ module dir_ingress
   input  logic [BANKS-1:0]      lookup_room2,
   input  logic                  config_room1,
   input  logic                  config_room2,
-  input  logic [1:0]            retire_count,
+  input  logic [2:0]            retire_count,
 
   // lookups to the bank request queues
   output logic [BANKS-1:0]      lookup0_aimed,

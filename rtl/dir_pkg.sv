@@ -11,7 +11,6 @@ package dir_pkg;
   localparam int GEN_W        = 2;
   localparam int BANKS        = 4;
   localparam int WAYS         = 8;
-  localparam int SETS         = 256;
   localparam int SET_W        = 8;
   localparam int TAG_W        = 28;
   localparam int REGION_W     = 38;
@@ -40,7 +39,7 @@ package dir_pkg;
   localparam int BANK_RES_DEPTH  = 6;
   localparam int CQ_DEPTH        = 64;
   localparam int WQ_DEPTH        = 4;
-  localparam int STOCK_DEPTH     = 2;
+  localparam int STOCK_DEPTH     = 3;
 
   // ---- request opcodes ----------------------------------------------
 
@@ -60,10 +59,9 @@ package dir_pkg;
   localparam logic [3:0] RSP_CFG_DATA  = 4'h6;
   localparam logic [3:0] RSP_ERROR     = 4'h7;
 
-  // ---- snoop and ack opcodes ----------------------------------------
+  // ---- snoop opcode -------------------------------------------------
 
   localparam logic [3:0] SNP_INV  = 4'h1;
-  localparam logic [3:0] ACK_INV  = 4'h1;
 
   // ---- bank lookup opcodes (req_op) ---------------------------------
 

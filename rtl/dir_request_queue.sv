@@ -103,10 +103,16 @@ module dir_request_queue
 
   // ---- bank credits ------------------------------------------------
 
+  // Lookups and replays leave the last credit to completions and clears,
+  // so that a bank whose buffer holds lookups waiting on an empty tracker
+  // stock can still take the completion that frees a tracker.
+
   logic [2:0] credits_q;
   logic       can_send;
+  logic       can_send_lookup;
 
-  assign can_send = (credits_q != 3'd0);
+  assign can_send        = (credits_q != 3'd0);
+  assign can_send_lookup = (credits_q >= 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,8 +132,8 @@ module dir_request_queue
   // lookups wait, then replays, then new lookups.
 
   assign complete_take = can_send && (complete_count != 3'd0);
-  assign replay_take   = can_send && (complete_count == 3'd0) && (replay_count != 2'd0);
-  assign lookup_pop    = can_send && (complete_count == 3'd0) && (replay_count == 2'd0) && (lookup_count != 4'd0);
+  assign replay_take   = can_send_lookup && (complete_count == 3'd0) && (replay_count != 2'd0);
+  assign lookup_pop    = can_send_lookup && (complete_count == 3'd0) && (replay_count == 2'd0) && (lookup_count != 4'd0);
   assign send_valid    = complete_take || replay_take || lookup_pop;
 
   // A completion record holds a clear flag, op, set, tag, line, agent,

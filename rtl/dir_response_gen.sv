@@ -9,9 +9,9 @@ module dir_response_gen
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // response slots from dispatch
-  input  logic [1:0]            response_valid,
-  input  logic [1:0][66:0]      response,
+  // response slots from dispatch, one for each bank and one for configuration
+  input  logic [BANKS:0]        response_valid,
+  input  logic [BANKS:0][66:0]  response,
   output logic [1:0]            release_count,
 
   // ring response ports
@@ -29,9 +29,11 @@ module dir_response_gen
   // line. A configuration response carries register address and data in
   // the low tag bits. The queue keeps flit bits 65:0.
 
-  logic [1:0][65:0] body;
+  localparam int SLOTS = BANKS + 1;
 
-  for (genvar s = 0; s < 2; s++) begin : g_format
+  logic [SLOTS-1:0][65:0] body;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_format
     logic [3:0]             opcode;
     logic [5:0]             agent;
     logic [15:0]            txn;
@@ -56,25 +58,81 @@ module dir_response_gen
 
   // ---- response queue ----------------------------------------------
 
-  logic [3:0]       count;
-  logic [1:0][65:0] head;
-  logic [1:0]       pop;
+  // Dispatch fills at most four slots a cycle, and the valid ones go to
+  // consecutive entries. Entry e loads only from lane e mod 4, and a lane
+  // takes the slot whose place among this cycle's slots, added to the write
+  // pointer, falls on it. Each entry thus has one source.
 
-  dir_fifo #(
-    .WIDTH      (66),
-    .DEPTH      (8),
-    .PUSH_PORTS (2),
-    .POP_PORTS  (2)
-  ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      ({response_valid[0] && response_valid[1], response_valid[0] || response_valid[1]}),
-    .push_data ({body[1], response_valid[0] ? body[0] : body[1]}),
-    .pop       (pop),
-    .head      (head),
-    .count     (count)
-  );
+  localparam int DEPTH = 8;
+  localparam int LANES = 4;
+
+  logic [2:0]             write_ptr_q;
+  logic [2:0]             read_ptr_q;
+  logic [3:0]             count;
+  logic [2:0]             push_count;
+  logic [SLOTS-1:0][1:0]  place;
+  logic [LANES-1:0][65:0] lane;
+  logic [1:0][65:0]       head;
+  logic [1:0]             pop;
+  logic [1:0]             pop_count;
+
+  always_comb begin
+    push_count = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      place[s]   = push_count[1:0] + write_ptr_q[1:0];
+      push_count = push_count + 3'(response_valid[s]);
+    end
+  end
+
+  always_comb begin
+    lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (response_valid[s] && (place[s] == 2'(l))) begin
+          lane[l] = lane[l] | body[s];
+        end
+      end
+    end
+  end
+
+  logic [DEPTH-1:0][65:0] stored;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [2:0]  offset;
+    logic        entry_clk;
+    logic [65:0] entry_q;
+
+    assign offset = 3'(e) - write_ptr_q;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (offset < push_count),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= lane[e % LANES];
+    end
+
+    assign stored[e] = entry_q;
+  end
+
+  assign pop_count = 2'(pop[0]) + 2'(pop[1]);
+  assign head[0]   = stored[read_ptr_q];
+  assign head[1]   = stored[read_ptr_q + 3'd1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      read_ptr_q  <= '0;
+      count       <= '0;
+    end else begin
+      write_ptr_q <= write_ptr_q + push_count;
+      read_ptr_q  <= read_ptr_q + 3'(pop_count);
+      count       <= count + 4'(push_count) - 4'(pop_count);
+    end
+  end
 
   // ---- output ports ------------------------------------------------
 
@@ -92,22 +150,18 @@ module dir_response_gen
   assign pop[0] = send0 || send1;
   assign pop[1] = send0 && send1;
 
-  // The credit pin registers have no reset, so a credit that a neighbour
-  // returns in the last cycle of the slice's reset is still counted.
-
-  always_ff @(posedge clk) begin
-    credit0_q <= ring_rsp0_credit;
-    credit1_q <= ring_rsp1_credit;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit0_q       <= 1'b0;
+      credit1_q       <= 1'b0;
       credits0_q      <= '0;
       credits1_q      <= '0;
       ring_rsp0_valid <= 1'b0;
       ring_rsp1_valid <= 1'b0;
       release_count   <= '0;
     end else begin
+      credit0_q       <= ring_rsp0_credit;
+      credit1_q       <= ring_rsp1_credit;
       credits0_q      <= credits0_q + 5'(credit0_q) - 5'(send0);
       credits1_q      <= credits1_q + 5'(credit1_q) - 5'(send1);
       ring_rsp0_valid <= send0;

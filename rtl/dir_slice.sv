@@ -55,7 +55,7 @@ module dir_slice
   logic             rst_sync_n;
   logic             north_stage_q;
   logic             south_stage_q;
-  logic [BANKS-1:0] bank_rst_n;
+  logic [BANKS-1:0]             bank_rst_n;
   logic             north_rst_n;
   logic             south_rst_n;
 
@@ -133,13 +133,13 @@ module dir_slice
   logic [BANKS-1:0]              credit_return;
   logic                          config_taken;
   logic                          cleared;
-  logic [1:0]                    retire_count;
+  logic [2:0]                    retire_count;
   logic [1:0]                    snoop_release;
   logic [1:0]                    response_release;
-  logic [1:0]                    response_valid;
-  logic [1:0][66:0]              response;
-  logic [1:0]                    free_valid;
-  logic [1:0][5:0]               free_tracker;
+  logic [BANKS:0]                response_valid;
+  logic [BANKS:0][66:0]          response;
+  logic [BANKS-1:0]              free_valid;
+  logic [BANKS-1:0][5:0]         free_tracker;
 
   // ---- snoop slot --------------------------------------------------
 
@@ -267,58 +267,60 @@ module dir_slice
   // Banks and their spine stages
   // ==================================================================
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic         req_valid;
-    logic [1:0]   req_kind;
-    logic [1:0]   req_op;
-    logic         req_replay;
-    logic [7:0]   req_set;
-    logic [27:0]  req_tag;
-    logic [1:0]   req_line;
-    logic [5:0]   req_agent;
-    logic [15:0]  req_txn;
-    logic [2:0]   req_way;
-    logic [5:0]   req_tracker;
-    logic [1:0]   req_gen;
-    logic         req_waiters;
-    logic [1:0]   req_state;
-    logic [3:0]   req_present;
-    logic [5:0]   req_owner;
-    logic [15:0]  req_vector;
-    logic         req_credit;
-    logic         req_grant_valid;
-    logic [5:0]   req_grant_tracker;
-    logic [1:0]   req_grant_gen;
-    logic         cfg_valid;
-    logic         cfg_write;
-    logic [2:0]   cfg_addr;
-    logic [7:0]   cfg_wdata;
-    logic [7:0]   cfg_rdata;
-    logic         res_valid;
-    logic [2:0]   res_kind;
-    logic [1:0]   res_op;
-    logic [7:0]   res_set;
-    logic [27:0]  res_tag;
-    logic [1:0]   res_line;
-    logic [5:0]   res_agent;
-    logic [15:0]  res_txn;
-    logic [2:0]   res_way;
-    logic [5:0]   res_tracker;
-    logic [1:0]   res_gen;
-    logic [1:0]   res_state;
-    // verilator lint_off UNUSEDSIGNAL
-    logic         res_recall;
-    logic [3:0]   res_present;
-    logic [5:0]   res_owner;
-    logic [15:0]  res_vector;
-    // verilator lint_on UNUSEDSIGNAL
-    logic [27:0]  res_snp_tag;
-    logic         res_snp_excl;
-    logic [3:0]   res_snp_lines;
-    logic [5:0]   res_snp_owner;
-    logic [15:0]  res_snp_vector;
-    logic         res_credit;
+  // ---- per-bank port signals ---------------------------------------
 
+  logic [BANKS-1:0]             bank_req_valid;
+  logic [BANKS-1:0][1:0]        bank_req_kind;
+  logic [BANKS-1:0][1:0]        bank_req_op;
+  logic [BANKS-1:0]             bank_req_replay;
+  logic [BANKS-1:0][7:0]        bank_req_set;
+  logic [BANKS-1:0][27:0]       bank_req_tag;
+  logic [BANKS-1:0][1:0]        bank_req_line;
+  logic [BANKS-1:0][5:0]        bank_req_agent;
+  logic [BANKS-1:0][15:0]       bank_req_txn;
+  logic [BANKS-1:0][2:0]        bank_req_way;
+  logic [BANKS-1:0][5:0]        bank_req_tracker;
+  logic [BANKS-1:0][1:0]        bank_req_gen;
+  logic [BANKS-1:0]             bank_req_waiters;
+  logic [BANKS-1:0][1:0]        bank_req_state;
+  logic [BANKS-1:0][3:0]        bank_req_present;
+  logic [BANKS-1:0][5:0]        bank_req_owner;
+  logic [BANKS-1:0][15:0]       bank_req_vector;
+  logic [BANKS-1:0]             bank_req_credit;
+  logic [BANKS-1:0]             bank_req_grant_valid;
+  logic [BANKS-1:0][5:0]        bank_req_grant_tracker;
+  logic [BANKS-1:0][1:0]        bank_req_grant_gen;
+  logic [BANKS-1:0]             bank_cfg_valid;
+  logic [BANKS-1:0]             bank_cfg_write;
+  logic [BANKS-1:0][2:0]        bank_cfg_addr;
+  logic [BANKS-1:0][7:0]        bank_cfg_wdata;
+  logic [BANKS-1:0][7:0]        bank_cfg_rdata;
+  logic [BANKS-1:0]             bank_res_valid;
+  logic [BANKS-1:0][2:0]        bank_res_kind;
+  logic [BANKS-1:0][1:0]        bank_res_op;
+  logic [BANKS-1:0][7:0]        bank_res_set;
+  logic [BANKS-1:0][27:0]       bank_res_tag;
+  logic [BANKS-1:0][1:0]        bank_res_line;
+  logic [BANKS-1:0][5:0]        bank_res_agent;
+  logic [BANKS-1:0][15:0]       bank_res_txn;
+  logic [BANKS-1:0][2:0]        bank_res_way;
+  logic [BANKS-1:0][5:0]        bank_res_tracker;
+  logic [BANKS-1:0][1:0]        bank_res_gen;
+  logic [BANKS-1:0][1:0]        bank_res_state;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [BANKS-1:0]             bank_res_recall;
+  logic [BANKS-1:0][3:0]        bank_res_present;
+  logic [BANKS-1:0][5:0]        bank_res_owner;
+  logic [BANKS-1:0][15:0]       bank_res_vector;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [BANKS-1:0][27:0]       bank_res_snp_tag;
+  logic [BANKS-1:0]             bank_res_snp_excl;
+  logic [BANKS-1:0][3:0]        bank_res_snp_lines;
+  logic [BANKS-1:0][5:0]        bank_res_snp_owner;
+  logic [BANKS-1:0][15:0]       bank_res_snp_vector;
+  logic [BANKS-1:0]             bank_res_credit;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
     dir_request_queue u_request_queue (
       .clk           (clk),
       .rst_n         (north_rst_n),
@@ -356,118 +358,292 @@ module dir_slice
       .cfg_data          (bank_wdata),
       .credit_out        (request_credit[b]),
       .rdata_out         (bank_rdata[b]),
-      .req_valid         (req_valid),
-      .req_kind          (req_kind),
-      .req_op            (req_op),
-      .req_replay        (req_replay),
-      .req_set           (req_set),
-      .req_tag           (req_tag),
-      .req_line          (req_line),
-      .req_agent         (req_agent),
-      .req_txn           (req_txn),
-      .req_way           (req_way),
-      .req_tracker       (req_tracker),
-      .req_gen           (req_gen),
-      .req_waiters       (req_waiters),
-      .req_state         (req_state),
-      .req_present       (req_present),
-      .req_owner         (req_owner),
-      .req_vector        (req_vector),
-      .req_credit        (req_credit),
-      .req_grant_valid   (req_grant_valid),
-      .req_grant_tracker (req_grant_tracker),
-      .req_grant_gen     (req_grant_gen),
-      .cfg_valid         (cfg_valid),
-      .cfg_write         (cfg_write),
-      .cfg_addr          (cfg_addr),
-      .cfg_wdata         (cfg_wdata),
-      .cfg_rdata         (cfg_rdata)
+      .req_valid         (bank_req_valid[b]),
+      .req_kind          (bank_req_kind[b]),
+      .req_op            (bank_req_op[b]),
+      .req_replay        (bank_req_replay[b]),
+      .req_set           (bank_req_set[b]),
+      .req_tag           (bank_req_tag[b]),
+      .req_line          (bank_req_line[b]),
+      .req_agent         (bank_req_agent[b]),
+      .req_txn           (bank_req_txn[b]),
+      .req_way           (bank_req_way[b]),
+      .req_tracker       (bank_req_tracker[b]),
+      .req_gen           (bank_req_gen[b]),
+      .req_waiters       (bank_req_waiters[b]),
+      .req_state         (bank_req_state[b]),
+      .req_present       (bank_req_present[b]),
+      .req_owner         (bank_req_owner[b]),
+      .req_vector        (bank_req_vector[b]),
+      .req_credit        (bank_req_credit[b]),
+      .req_grant_valid   (bank_req_grant_valid[b]),
+      .req_grant_tracker (bank_req_grant_tracker[b]),
+      .req_grant_gen     (bank_req_grant_gen[b]),
+      .cfg_valid         (bank_cfg_valid[b]),
+      .cfg_write         (bank_cfg_write[b]),
+      .cfg_addr          (bank_cfg_addr[b]),
+      .cfg_wdata         (bank_cfg_wdata[b]),
+      .cfg_rdata         (bank_cfg_rdata[b])
     );
 
-    dir_bank u_bank (
-      .clk               (clk),
-      .rst_n             (bank_rst_n[b]),
-      .scan_en           (scan_en),
-      .test_mode         (test_mode),
-      .scan_in           (scan_in[BANK_SCAN*b +: BANK_SCAN]),
-      .scan_out          (scan_out[BANK_SCAN*b +: BANK_SCAN]),
-      .req_valid         (req_valid),
-      .req_kind          (req_kind),
-      .req_op            (req_op),
-      .req_replay        (req_replay),
-      .req_set           (req_set),
-      .req_tag           (req_tag),
-      .req_line          (req_line),
-      .req_agent         (req_agent),
-      .req_txn           (req_txn),
-      .req_way           (req_way),
-      .req_tracker       (req_tracker),
-      .req_gen           (req_gen),
-      .req_waiters       (req_waiters),
-      .req_state         (req_state),
-      .req_present       (req_present),
-      .req_owner         (req_owner),
-      .req_vector        (req_vector),
-      .req_credit        (req_credit),
-      .req_grant_valid   (req_grant_valid),
-      .req_grant_tracker (req_grant_tracker),
-      .req_grant_gen     (req_grant_gen),
-      .cfg_valid         (cfg_valid),
-      .cfg_write         (cfg_write),
-      .cfg_addr          (cfg_addr),
-      .cfg_wdata         (cfg_wdata),
-      .cfg_rdata         (cfg_rdata),
-      .res_valid         (res_valid),
-      .res_kind          (res_kind),
-      .res_op            (res_op),
-      .res_set           (res_set),
-      .res_tag           (res_tag),
-      .res_line          (res_line),
-      .res_agent         (res_agent),
-      .res_txn           (res_txn),
-      .res_way           (res_way),
-      .res_tracker       (res_tracker),
-      .res_gen           (res_gen),
-      .res_recall        (res_recall),
-      .res_snp_tag       (res_snp_tag),
-      .res_snp_excl      (res_snp_excl),
-      .res_snp_lines     (res_snp_lines),
-      .res_snp_owner     (res_snp_owner),
-      .res_snp_vector    (res_snp_vector),
-      .res_state         (res_state),
-      .res_present       (res_present),
-      .res_owner         (res_owner),
-      .res_vector        (res_vector),
-      .res_credit        (res_credit)
-    );
 
     dir_spine_south u_spine_south (
       .clk            (clk),
       .rst_n          (south_rst_n),
-      .res_valid      (res_valid),
-      .res_kind       (res_kind),
-      .res_op         (res_op),
-      .res_set        (res_set),
-      .res_tag        (res_tag),
-      .res_line       (res_line),
-      .res_agent      (res_agent),
-      .res_txn        (res_txn),
-      .res_way        (res_way),
-      .res_tracker    (res_tracker),
-      .res_gen        (res_gen),
-      .res_snp_tag    (res_snp_tag),
-      .res_snp_excl   (res_snp_excl),
-      .res_snp_lines  (res_snp_lines),
-      .res_snp_owner  (res_snp_owner),
-      .res_snp_vector (res_snp_vector),
-      .res_state      (res_state),
-      .res_credit     (res_credit),
+      .res_valid      (bank_res_valid[b]),
+      .res_kind       (bank_res_kind[b]),
+      .res_op         (bank_res_op[b]),
+      .res_set        (bank_res_set[b]),
+      .res_tag        (bank_res_tag[b]),
+      .res_line       (bank_res_line[b]),
+      .res_agent      (bank_res_agent[b]),
+      .res_txn        (bank_res_txn[b]),
+      .res_way        (bank_res_way[b]),
+      .res_tracker    (bank_res_tracker[b]),
+      .res_gen        (bank_res_gen[b]),
+      .res_snp_tag    (bank_res_snp_tag[b]),
+      .res_snp_excl   (bank_res_snp_excl[b]),
+      .res_snp_lines  (bank_res_snp_lines[b]),
+      .res_snp_owner  (bank_res_snp_owner[b]),
+      .res_snp_vector (bank_res_snp_vector[b]),
+      .res_state      (bank_res_state[b]),
+      .res_credit     (bank_res_credit[b]),
       .result_valid   (result_valid[b]),
       .result         (result[b]),
       .result_snoop   (result_snoop[b]),
       .credit_return  (credit_return[b])
     );
   end
+
+  // ---- bank partitions ----------------------------------------------
+
+  dir_bank u_bank0 (
+    .clk               (clk),
+    .rst_n             (bank_rst_n[0]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[BANK_SCAN*0 +: BANK_SCAN]),
+    .scan_out          (scan_out[BANK_SCAN*0 +: BANK_SCAN]),
+    .req_valid         (bank_req_valid[0]),
+    .req_kind          (bank_req_kind[0]),
+    .req_op            (bank_req_op[0]),
+    .req_replay        (bank_req_replay[0]),
+    .req_set           (bank_req_set[0]),
+    .req_tag           (bank_req_tag[0]),
+    .req_line          (bank_req_line[0]),
+    .req_agent         (bank_req_agent[0]),
+    .req_txn           (bank_req_txn[0]),
+    .req_way           (bank_req_way[0]),
+    .req_tracker       (bank_req_tracker[0]),
+    .req_gen           (bank_req_gen[0]),
+    .req_waiters       (bank_req_waiters[0]),
+    .req_state         (bank_req_state[0]),
+    .req_present       (bank_req_present[0]),
+    .req_owner         (bank_req_owner[0]),
+    .req_vector        (bank_req_vector[0]),
+    .req_credit        (bank_req_credit[0]),
+    .req_grant_valid   (bank_req_grant_valid[0]),
+    .req_grant_tracker (bank_req_grant_tracker[0]),
+    .req_grant_gen     (bank_req_grant_gen[0]),
+    .cfg_valid         (bank_cfg_valid[0]),
+    .cfg_write         (bank_cfg_write[0]),
+    .cfg_addr          (bank_cfg_addr[0]),
+    .cfg_wdata         (bank_cfg_wdata[0]),
+    .cfg_rdata         (bank_cfg_rdata[0]),
+    .res_valid         (bank_res_valid[0]),
+    .res_kind          (bank_res_kind[0]),
+    .res_op            (bank_res_op[0]),
+    .res_set           (bank_res_set[0]),
+    .res_tag           (bank_res_tag[0]),
+    .res_line          (bank_res_line[0]),
+    .res_agent         (bank_res_agent[0]),
+    .res_txn           (bank_res_txn[0]),
+    .res_way           (bank_res_way[0]),
+    .res_tracker       (bank_res_tracker[0]),
+    .res_gen           (bank_res_gen[0]),
+    .res_recall        (bank_res_recall[0]),
+    .res_snp_tag       (bank_res_snp_tag[0]),
+    .res_snp_excl      (bank_res_snp_excl[0]),
+    .res_snp_lines     (bank_res_snp_lines[0]),
+    .res_snp_owner     (bank_res_snp_owner[0]),
+    .res_snp_vector    (bank_res_snp_vector[0]),
+    .res_state         (bank_res_state[0]),
+    .res_present       (bank_res_present[0]),
+    .res_owner         (bank_res_owner[0]),
+    .res_vector        (bank_res_vector[0]),
+    .res_credit        (bank_res_credit[0])
+  );
+
+  dir_bank u_bank1 (
+    .clk               (clk),
+    .rst_n             (bank_rst_n[1]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[BANK_SCAN*1 +: BANK_SCAN]),
+    .scan_out          (scan_out[BANK_SCAN*1 +: BANK_SCAN]),
+    .req_valid         (bank_req_valid[1]),
+    .req_kind          (bank_req_kind[1]),
+    .req_op            (bank_req_op[1]),
+    .req_replay        (bank_req_replay[1]),
+    .req_set           (bank_req_set[1]),
+    .req_tag           (bank_req_tag[1]),
+    .req_line          (bank_req_line[1]),
+    .req_agent         (bank_req_agent[1]),
+    .req_txn           (bank_req_txn[1]),
+    .req_way           (bank_req_way[1]),
+    .req_tracker       (bank_req_tracker[1]),
+    .req_gen           (bank_req_gen[1]),
+    .req_waiters       (bank_req_waiters[1]),
+    .req_state         (bank_req_state[1]),
+    .req_present       (bank_req_present[1]),
+    .req_owner         (bank_req_owner[1]),
+    .req_vector        (bank_req_vector[1]),
+    .req_credit        (bank_req_credit[1]),
+    .req_grant_valid   (bank_req_grant_valid[1]),
+    .req_grant_tracker (bank_req_grant_tracker[1]),
+    .req_grant_gen     (bank_req_grant_gen[1]),
+    .cfg_valid         (bank_cfg_valid[1]),
+    .cfg_write         (bank_cfg_write[1]),
+    .cfg_addr          (bank_cfg_addr[1]),
+    .cfg_wdata         (bank_cfg_wdata[1]),
+    .cfg_rdata         (bank_cfg_rdata[1]),
+    .res_valid         (bank_res_valid[1]),
+    .res_kind          (bank_res_kind[1]),
+    .res_op            (bank_res_op[1]),
+    .res_set           (bank_res_set[1]),
+    .res_tag           (bank_res_tag[1]),
+    .res_line          (bank_res_line[1]),
+    .res_agent         (bank_res_agent[1]),
+    .res_txn           (bank_res_txn[1]),
+    .res_way           (bank_res_way[1]),
+    .res_tracker       (bank_res_tracker[1]),
+    .res_gen           (bank_res_gen[1]),
+    .res_recall        (bank_res_recall[1]),
+    .res_snp_tag       (bank_res_snp_tag[1]),
+    .res_snp_excl      (bank_res_snp_excl[1]),
+    .res_snp_lines     (bank_res_snp_lines[1]),
+    .res_snp_owner     (bank_res_snp_owner[1]),
+    .res_snp_vector    (bank_res_snp_vector[1]),
+    .res_state         (bank_res_state[1]),
+    .res_present       (bank_res_present[1]),
+    .res_owner         (bank_res_owner[1]),
+    .res_vector        (bank_res_vector[1]),
+    .res_credit        (bank_res_credit[1])
+  );
+
+  dir_bank u_bank2 (
+    .clk               (clk),
+    .rst_n             (bank_rst_n[2]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[BANK_SCAN*2 +: BANK_SCAN]),
+    .scan_out          (scan_out[BANK_SCAN*2 +: BANK_SCAN]),
+    .req_valid         (bank_req_valid[2]),
+    .req_kind          (bank_req_kind[2]),
+    .req_op            (bank_req_op[2]),
+    .req_replay        (bank_req_replay[2]),
+    .req_set           (bank_req_set[2]),
+    .req_tag           (bank_req_tag[2]),
+    .req_line          (bank_req_line[2]),
+    .req_agent         (bank_req_agent[2]),
+    .req_txn           (bank_req_txn[2]),
+    .req_way           (bank_req_way[2]),
+    .req_tracker       (bank_req_tracker[2]),
+    .req_gen           (bank_req_gen[2]),
+    .req_waiters       (bank_req_waiters[2]),
+    .req_state         (bank_req_state[2]),
+    .req_present       (bank_req_present[2]),
+    .req_owner         (bank_req_owner[2]),
+    .req_vector        (bank_req_vector[2]),
+    .req_credit        (bank_req_credit[2]),
+    .req_grant_valid   (bank_req_grant_valid[2]),
+    .req_grant_tracker (bank_req_grant_tracker[2]),
+    .req_grant_gen     (bank_req_grant_gen[2]),
+    .cfg_valid         (bank_cfg_valid[2]),
+    .cfg_write         (bank_cfg_write[2]),
+    .cfg_addr          (bank_cfg_addr[2]),
+    .cfg_wdata         (bank_cfg_wdata[2]),
+    .cfg_rdata         (bank_cfg_rdata[2]),
+    .res_valid         (bank_res_valid[2]),
+    .res_kind          (bank_res_kind[2]),
+    .res_op            (bank_res_op[2]),
+    .res_set           (bank_res_set[2]),
+    .res_tag           (bank_res_tag[2]),
+    .res_line          (bank_res_line[2]),
+    .res_agent         (bank_res_agent[2]),
+    .res_txn           (bank_res_txn[2]),
+    .res_way           (bank_res_way[2]),
+    .res_tracker       (bank_res_tracker[2]),
+    .res_gen           (bank_res_gen[2]),
+    .res_recall        (bank_res_recall[2]),
+    .res_snp_tag       (bank_res_snp_tag[2]),
+    .res_snp_excl      (bank_res_snp_excl[2]),
+    .res_snp_lines     (bank_res_snp_lines[2]),
+    .res_snp_owner     (bank_res_snp_owner[2]),
+    .res_snp_vector    (bank_res_snp_vector[2]),
+    .res_state         (bank_res_state[2]),
+    .res_present       (bank_res_present[2]),
+    .res_owner         (bank_res_owner[2]),
+    .res_vector        (bank_res_vector[2]),
+    .res_credit        (bank_res_credit[2])
+  );
+
+  dir_bank u_bank3 (
+    .clk               (clk),
+    .rst_n             (bank_rst_n[3]),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in[BANK_SCAN*3 +: BANK_SCAN]),
+    .scan_out          (scan_out[BANK_SCAN*3 +: BANK_SCAN]),
+    .req_valid         (bank_req_valid[3]),
+    .req_kind          (bank_req_kind[3]),
+    .req_op            (bank_req_op[3]),
+    .req_replay        (bank_req_replay[3]),
+    .req_set           (bank_req_set[3]),
+    .req_tag           (bank_req_tag[3]),
+    .req_line          (bank_req_line[3]),
+    .req_agent         (bank_req_agent[3]),
+    .req_txn           (bank_req_txn[3]),
+    .req_way           (bank_req_way[3]),
+    .req_tracker       (bank_req_tracker[3]),
+    .req_gen           (bank_req_gen[3]),
+    .req_waiters       (bank_req_waiters[3]),
+    .req_state         (bank_req_state[3]),
+    .req_present       (bank_req_present[3]),
+    .req_owner         (bank_req_owner[3]),
+    .req_vector        (bank_req_vector[3]),
+    .req_credit        (bank_req_credit[3]),
+    .req_grant_valid   (bank_req_grant_valid[3]),
+    .req_grant_tracker (bank_req_grant_tracker[3]),
+    .req_grant_gen     (bank_req_grant_gen[3]),
+    .cfg_valid         (bank_cfg_valid[3]),
+    .cfg_write         (bank_cfg_write[3]),
+    .cfg_addr          (bank_cfg_addr[3]),
+    .cfg_wdata         (bank_cfg_wdata[3]),
+    .cfg_rdata         (bank_cfg_rdata[3]),
+    .res_valid         (bank_res_valid[3]),
+    .res_kind          (bank_res_kind[3]),
+    .res_op            (bank_res_op[3]),
+    .res_set           (bank_res_set[3]),
+    .res_tag           (bank_res_tag[3]),
+    .res_line          (bank_res_line[3]),
+    .res_agent         (bank_res_agent[3]),
+    .res_txn           (bank_res_txn[3]),
+    .res_way           (bank_res_way[3]),
+    .res_tracker       (bank_res_tracker[3]),
+    .res_gen           (bank_res_gen[3]),
+    .res_recall        (bank_res_recall[3]),
+    .res_snp_tag       (bank_res_snp_tag[3]),
+    .res_snp_excl      (bank_res_snp_excl[3]),
+    .res_snp_lines     (bank_res_snp_lines[3]),
+    .res_snp_owner     (bank_res_snp_owner[3]),
+    .res_snp_vector    (bank_res_snp_vector[3]),
+    .res_state         (bank_res_state[3]),
+    .res_present       (bank_res_present[3]),
+    .res_owner         (bank_res_owner[3]),
+    .res_vector        (bank_res_vector[3]),
+    .res_credit        (bank_res_credit[3])
+  );
 
   // The top's own four chains are stitched after synthesis.
   assign scan_out[SCAN_CHAINS-1:BANKS*BANK_SCAN] = '0;

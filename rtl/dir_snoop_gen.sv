@@ -90,22 +90,18 @@ module dir_snoop_gen
   assign pop[0] = send0 || send1;
   assign pop[1] = send0 && send1;
 
-  // The credit pin registers have no reset, so a credit that a neighbour
-  // returns in the last cycle of the slice's reset is still counted.
-
-  always_ff @(posedge clk) begin
-    credit0_q <= link_snp0_credit;
-    credit1_q <= link_snp1_credit;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit0_q       <= 1'b0;
+      credit1_q       <= 1'b0;
       credits0_q      <= '0;
       credits1_q      <= '0;
       link_snp0_valid <= 1'b0;
       link_snp1_valid <= 1'b0;
       release_count   <= '0;
     end else begin
+      credit0_q       <= link_snp0_credit;
+      credit1_q       <= link_snp1_credit;
       credits0_q      <= credits0_q + 5'(credit0_q) - 5'(send0);
       credits1_q      <= credits1_q + 5'(credit1_q) - 5'(send1);
       link_snp0_valid <= send0;

@@ -27,8 +27,8 @@ module dir_tracker_pool
   input  logic [TRACKERS-1:0]      finished,
 
   // frees from COMPLETE results
-  input  logic [1:0]               free_valid,
-  input  logic [1:0][5:0]          free_tracker,
+  input  logic [BANKS-1:0]         free_valid,
+  input  logic [BANKS-1:0][5:0]    free_tracker,
 
   // lookups queued behind a tracker
   input  logic                     waiter_valid,
@@ -61,6 +61,7 @@ module dir_tracker_pool
 
   localparam int COMPLETE_CREDITS = 3;
   localparam int INDEX_W          = $clog2(TRACKERS);
+  localparam int OWED_W           = $clog2(STOCK_DEPTH + 1);
 
   // ---- decoded events ----------------------------------------------
 
@@ -72,10 +73,15 @@ module dir_tracker_pool
   logic [TRACKERS-1:0] selected;
 
   for (genvar t = 0; t < TRACKERS; t++) begin : g_events
+    logic [BANKS-1:0] freed_by;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_free
+      assign freed_by[b] = free_valid[b] && (free_tracker[b] == 6'(t));
+    end
+
     assign activate[t]     = snoop_valid && (snoop_tracker == 6'(t));
     assign counted_zero[t] = count_valid && count_zero && (count_tracker == 6'(t));
-    assign free[t]         = (free_valid[0] && (free_tracker[0] == 6'(t))) ||
-                             (free_valid[1] && (free_tracker[1] == 6'(t)));
+    assign free[t]         = |freed_by;
     assign waited_on[t]    = waiter_valid && (waiter_tracker == 6'(t)) && (waiter_gen == generation[t]) && active[t];
   end
 
@@ -291,20 +297,24 @@ module dir_tracker_pool
 
   // ---- grants ------------------------------------------------------
 
-  // Each bank is owed two grants after reset and one more for every SNOOP
-  // result taken from it. The lowest free tracker goes to the next owed
-  // bank in round-robin order, one grant a cycle.
+  // Each bank is owed a full stock after reset and one more for every
+  // SNOOP result taken from it. The lowest free tracker goes to the next
+  // owed bank in round-robin order, one grant a cycle.
 
-  logic [BANKS-1:0][1:0]  owed_q;
-  logic [1:0]             grant_priority_q;
-  logic [BANKS-1:0]       owed;
-  logic [BANKS-1:0]       grant_pick;
-  logic                   have_free;
-  logic [5:0]             free_pick;
-  logic [INDEX_W-1:0]     free_index;
+  // A SNOOP result in the snoop slot already counts as owed, so that its
+  // grant leaves a cycle earlier. The stock is then empty for less time,
+  // and B0 holds fewer lookups on it.
+
+  logic [BANKS-1:0][OWED_W-1:0]  owed_q;
+  logic [1:0]                    grant_priority_q;
+  logic [BANKS-1:0]              owed;
+  logic [BANKS-1:0]              grant_pick;
+  logic                          have_free;
+  logic [5:0]                    free_pick;
+  logic [INDEX_W-1:0]            free_index;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_owed
-    assign owed[b] = (owed_q[b] != 2'd0);
+    assign owed[b] = (owed_q[b] != '0) || (snoop_valid && (snoop_bank == 2'(b)));
   end
 
   always_comb begin
@@ -339,14 +349,14 @@ module dir_tracker_pool
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed_q           <= {BANKS{2'd2}};
+      owed_q           <= {BANKS{OWED_W'(STOCK_DEPTH)}};
       grant_valid      <= '0;
       grant_priority_q <= '0;
     end else begin
       grant_valid      <= have_free ? grant_pick : '0;
       grant_priority_q <= grant_priority_q + 2'd1;
       for (int b = 0; b < BANKS; b++) begin
-        owed_q[b] <= owed_q[b] + 2'(snoop_valid && (snoop_bank == 2'(b))) - 2'(have_free && grant_pick[b]);
+        owed_q[b] <= owed_q[b] + OWED_W'(snoop_valid && (snoop_bank == 2'(b))) - OWED_W'(have_free && grant_pick[b]);
       end
     end
   end
