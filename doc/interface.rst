@@ -101,7 +101,8 @@ protocol error, and its effect is not defined.
 retiming flops. From the third rising edge of ``clk`` after ``rst_n`` is
 asserted until the reset ends, every slice output is idle and every slice
 input is ignored. The slice leaves reset four cycles after ``rst_n`` is
-deasserted. A neighbour must return no credit to the slice before the eighth
+deasserted, so inputs sampled up to the fourth rising edge after the
+deassertion are ignored too. A neighbour must return no credit to the slice before the eighth
 cycle after the deassertion, because earlier credits are lost.
 
 The buffer depths that the slice returns, and the least depth that it
@@ -254,7 +255,9 @@ Configuration requests (``CFG_WR``, ``CFG_RD``) reach the registers below by
 their 8-bit address. Each gets one response. Kind RW1 is a counter that
 reads its count and is cleared by any write. Unused bits read as 0. A write to a read-only register,
 a read or write of an unlisted address, and a refused write get ``ERROR``
-and change nothing. A write's ``CFG_ACK`` carries the written data.
+and change nothing. A write's ``CFG_ACK`` carries the written data. An ``ERROR`` for an unknown opcode copies
+the agent, the transaction number and flit bits 41:26, and its bits 65:42
+are 0.
 
 .. table:: Configuration registers
 
@@ -279,7 +282,7 @@ activated after it, and its ``CFG_ACK`` is sent only once every tracker that
 was active when the write took effect has completed. The expected count of a
 snoop that is activated within two cycles of the write may use either value,
 so software writes a group's population only while no lookup that could
-target the group is outstanding. A ``BANK_CLEAR`` write
+snoop the group is between the ring port and its tracker's activation. A ``BANK_CLEAR`` write
 gets its ``CFG_ACK`` once the invalid word is written, and it is the only way
 to remove a poisoned word.
 
@@ -296,7 +299,8 @@ revision: they are written to the bank, read as 0 and have no effect.
    ====  =========  =====  ===================================================
 
 The ``ERR_INJ`` bits are listed below. An armed injection corrupts the next
-word written to way ``WAY`` of the bank by the write queue (a lookup update,
+word written to way ``WAY`` of the bank by the write queue (which ways an
+update writes besides the ways whose entries change is free) (a lookup update,
 an nru-only update, a scrub write-back, a completion or a clear), and then
 clears ``SINGLE`` and ``DOUBLE``. ``WAY`` keeps its value. Initialization
 writes are not corrupted. A read of ``BANK_CLEAR`` gets ``ERROR``. A clear of

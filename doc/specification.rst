@@ -372,6 +372,10 @@ lookups. The ingress counts lookups in flight against free conflict-queue
 entries and holds new lookups when every entry may be needed, so a lookup
 that returns ``BUSY`` always finds a place.
 
+The queue replays only its head, so one waiter on a long transaction holds
+back replays in every bank until that transaction completes. This is a known
+cost of keeping the queue in one register file.
+
 A completion is sent with ``req_waiters`` set when at least one queued
 lookup waits on its tracker at its current generation. The oldest waiter is
 then the first replay to reach the entry, and newer lookups find it busy.
@@ -581,6 +585,9 @@ Anything not listed here is free, and a testbench must not depend on it.
      - Port 0 is issued first.
    * - Lookups of different banks
      - The order is free.
+   * - A lookup that returns ``RETRY``
+     - It is replayed later, so a younger lookup of the same set may take
+       effect first.
    * - A lookup that finds its way busy
      - ``BUSY``. It is replayed after the transaction that holds the way
        completes, and the oldest waiter is served first.

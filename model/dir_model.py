@@ -334,14 +334,14 @@ class Bank:
         self.armed = False
         self.unknown_sets = set()
 
-    def write(self, set_index, way, entry, kind="update"):
-        """Write one way; an armed injection corrupts it."""
+    def write(self, set_index, way, entry, kind="update", definite=True):
+        """Write one way; an armed injection corrupts it and then disarms."""
         stored = entry.copy()
         stored.poison = False
         stored.corrected = False
         if self.armed and (self.err_inj & 7) == way:
-            if kind in ("nru", "scrub"):
-                raise ModelError("armed injection meets a %s write, whose order is free" % kind)
+            if not definite:
+                raise ModelError("armed injection meets a %s write that traffic may drop" % kind)
             word = ecc_encode(stored.bits())
             if self.err_inj & 0x10:
                 word ^= (1 << 3) | (1 << 5)
@@ -351,6 +351,7 @@ class Bank:
             stored.poison = result == "uncorrectable"
             stored.corrected = result == "corrected"
             self.armed = False
+            self.err_inj &= 7
         self.sets[set_index][way] = stored
 
     def busy_for(self, set_index, way, awaited):
@@ -472,7 +473,7 @@ class Slice:
             request.response = EVICT_OK
         for way in scrub:
             if way not in written and not bank.sets[set_index][way].poison:
-                bank.write(set_index, way, bank.sets[set_index][way], "scrub")
+                bank.write(set_index, way, bank.sets[set_index][way], "scrub", request.quiet)
         if awaited is not None:
             bank.busy = [e for e in bank.busy
                          if not (e.set == set_index and e.reserved and e.transaction is awaited)]
@@ -573,7 +574,8 @@ class Slice:
                 entry = entries[w].copy()
                 if definite:
                     entry.nru = values[w]
-                    bank.write(set_index, w, entry, "update" if changed else "nru")
+                    bank.write(set_index, w, entry, "update" if changed else "nru",
+                               changed or request.quiet)
                     written.add(w)
                 else:
                     entry.nru = None

@@ -1228,6 +1228,23 @@ def trackers_cases():
     for r in prepared[:8]:
         c.lookup(RD_X, 63, r, 0)
 
+    # a hit on a busy way waits, in every way of every bank
+    for b in range(BANKS):
+        s = 9 + 2 * b + 1
+        owners = fill_set(c, b, s, [0x5700 + 8 * b + w for w in range(WAYS)], first_agent=b + 1)
+        held = []
+        for w, r in enumerate(owners):
+            held.append(c.lookup(RD_S, (8 * w + b + 2) % 64, r, (w + 1) % 4, hold=True))
+            c.wait_snoop(held[-1])
+        probes = [c.lookup(RD_S, (8 * w + b + 2) % 64 ^ 1, r, (w + 1) % 4, blocking=False)
+                  for w, r in enumerate(owners)]
+        c.wait(40)
+        for record in probes:
+            c.quiet(record)
+        for record in held:
+            c.release(record)
+        c.barrier()
+
     busy_table_round(c, 0, range(128, 192))
     busy_table_round(c, 1, [s for s in range(192, 256) if s != 200])
     for bank in range(BANKS):
@@ -1585,6 +1602,16 @@ def sequential_cases():
         first = first or record
     c.rate(first, 40, FIG_SAME_SET, 450)
     c.barrier()
+
+    # same-set updates back to back queue up behind the set interlock
+    for b in range(BANKS):
+        for s in (81, 82):
+            r = region(b, s, 0x7340 + 2 * b + (s & 1))
+            c.lookup(RD_S, 0, r, 0)
+            for g in range(1, GROUPS):
+                c.lookup(RD_S, 4 * g + b, r, g % 4, port=g % 2, blocking=False)
+            c.barrier()
+            c.lookup(RD_X, 3, r, 1)
 
     # updates to two sets of one bank in every cycle fill the write queue
     pair = {s: [region(2, s, 0x7380 + 4 * (s & 1) + w) for w in range(4)] for s in (70, 71)}

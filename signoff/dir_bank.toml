@@ -68,6 +68,12 @@ against   = "mean"
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The bank is tested where it stands, so the top's register files
+# need their model in its bench too.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # ---- scan ----------------------------------------------------------
 
 [[inserted]]

@@ -75,6 +75,9 @@ module dir_slice_tb;
   localparam int OP_CFG_RD = 9;
 
 
+  localparam int RESET_IDLE    = 3;
+  localparam int RESET_TAIL    = 4;
+  localparam int CREDIT_START  = 8;
   localparam int REQ_DEPTH     = 8;
   localparam int ACK_DEPTH     = 4;
   localparam int LATENCY_LIMIT = 12;
@@ -195,6 +198,7 @@ module dir_slice_tb;
   int    r_last_ack  [MAX_RECORDS];
   bit    r_released  [MAX_RECORDS];
   bit    r_first_out [MAX_RECORDS];
+  int    r_extra     [MAX_RECORDS];
 
   int    outstanding [$];
   int    snoop_wait  [$];
@@ -375,6 +379,63 @@ module dir_slice_tb;
     first_req_credit = -1;
     first_ack_credit = -1;
     sent_since_reset = 1'b0;
+    rx_init = CREDIT_START + int'($urandom_range(2, 0));
+  endtask
+
+  // ==================================================================
+  // Reset window
+  // ==================================================================
+
+  // From the third edge after rst_n falls until four cycles after it rises
+  // the slice must drive nothing and ignore whatever it is given.
+  function automatic bit in_reset_window();
+    return cycle >= reset_assert_cycle + RESET_IDLE &&
+           (!rst_n || cycle <= reset_end_cycle + RESET_TAIL);
+  endfunction
+
+  task automatic check_idle();
+    if (ring_rsp0_valid || ring_rsp1_valid || link_snp0_valid || link_snp1_valid)
+      fail($sformatf("flit sent %0d cycles after reset assertion (rsp %b%b, snp %b%b)",
+                     cycle - reset_assert_cycle, ring_rsp1_valid, ring_rsp0_valid,
+                     link_snp1_valid, link_snp0_valid));
+    if (ring_req0_credit || ring_req1_credit || link_ack0_credit || link_ack1_credit)
+      fail($sformatf("credit returned %0d cycles after reset assertion (req %b%b, ack %b%b)",
+                     cycle - reset_assert_cycle, ring_req1_credit, ring_req0_credit,
+                     link_ack1_credit, link_ack0_credit));
+  endtask
+
+  // Stray requests carry transaction numbers beyond the case records, so a
+  // response to one is always reported.
+  function automatic logic [95:0] stray_request();
+    logic [95:0] flit;
+    int index;
+    flit = {$urandom(), $urandom(), $urandom()};
+    index = MAX_RECORDS + int'($urandom_range(65535 - MAX_RECORDS, 0));
+    flit[25:10] = 16'(index ^ ((index & 3) << 14));
+    return flit;
+  endfunction
+
+  task automatic drive_stray_inputs();
+    ring_req0_valid  = 1'($urandom_range(1, 0));
+    ring_req0_flit   = stray_request();
+    ring_req1_valid  = 1'($urandom_range(1, 0));
+    ring_req1_flit   = stray_request();
+    link_ack0_valid  = 1'($urandom_range(1, 0));
+    link_ack0_flit   = $urandom();
+    link_ack1_valid  = 1'($urandom_range(1, 0));
+    link_ack1_flit   = $urandom();
+    ring_rsp0_credit = 1'($urandom_range(1, 0));
+    ring_rsp1_credit = 1'($urandom_range(1, 0));
+    link_snp0_credit = 1'($urandom_range(1, 0));
+    link_snp1_credit = 1'($urandom_range(1, 0));
+
+    // last cycle sampled inside the reset
+    if (rst_n && cycle == reset_end_cycle + RESET_TAIL - 1) begin
+      ring_rsp0_credit = 1'b1;
+      ring_rsp1_credit = 1'b1;
+      link_snp0_credit = 1'b1;
+      link_snp1_credit = 1'b1;
+    end
   endtask
 
   // ==================================================================
@@ -447,6 +508,7 @@ module dir_slice_tb;
     r_last_ack[index] = -1;
     r_released[index] = 1'b0;
     r_first_out[index] = 1'b0;
+    r_extra[index] = 0;
     outstanding.push_back(index);
     if (flag(index, F_SNP_EXACT) || flag(index, F_SNP_REGION) || flag(index, F_SNP_RECALL))
       snoop_wait.push_back(index);
@@ -509,6 +571,9 @@ module dir_slice_tb;
       fail($sformatf("txn %0d: response address %h, expected %h", index, flit[65:26], payload));
     if ((opcode == OP_CFG_WR || opcode == OP_CFG_RD) && flit[33:26] != payload[7:0])
       fail($sformatf("txn %0d: response register %h, expected %h", index, flit[33:26], payload[7:0]));
+    if (!is_lookup(opcode) && opcode != OP_CFG_WR && opcode != OP_CFG_RD && flit[41:26] != payload[15:0])
+      fail($sformatf("txn %0d: error response bits 41:26 %h, expected %h", index, flit[41:26],
+                     payload[15:0]));
     if (flag(index, F_CHK_DATA) && flit[41:34] != records[index][F_EXP_DATA +: 8])
       fail($sformatf("txn %0d: register data %h, expected %h", index, flit[41:34],
                      records[index][F_EXP_DATA +: 8]));
@@ -737,6 +802,7 @@ module dir_slice_tb;
 
   task automatic send_acks();
     logic [31:0] flit;
+    ack_t item;
     for (int port = 0; port < 2; port++) begin
       if (ack_credits[port] <= 0)
         continue;
@@ -760,10 +826,10 @@ module dir_slice_tb;
             $display("%0d: ack port %0d tracker %0d gen %0d agent %0d line %0d%s", cycle, port,
                      ack_queue[i].tracker, ack_queue[i].gen, ack_queue[i].agent, ack_queue[i].line,
                      ack_queue[i].stale ? " stale" : "");
-          if (!ack_queue[i].stale) begin
-            ack_sent(ack_queue[i]);
-          end
+          item = ack_queue[i];
           ack_queue.delete(i);
+          if (!item.stale)
+            ack_sent(item);
           last_progress = cycle;
           break;
         end
@@ -778,7 +844,24 @@ module dir_slice_tb;
     if (item.record >= 0) begin
       r_acks_left[item.record]--;
       r_last_ack[item.record] = cycle;
+      if (r_acks_left[item.record] == 0)
+        push_extra(item.record);
     end
+  endtask
+
+  // Acks beyond the expected count go out no earlier than the last real
+  // one, on the other port in the same cycle when it has a credit.
+  task automatic push_extra(int index);
+    ack_t item;
+    item.tracker = r_tracker[index];
+    item.gen = r_gen[index];
+    item.agent = 0;
+    item.line = 0;
+    item.ready = cycle;
+    item.record = -1;
+    item.stale = 1'b1;
+    for (; r_extra[index] > 0; r_extra[index]--)
+      ack_queue.push_front(item);
   endtask
 
   task automatic inject_stale(int index);
@@ -788,6 +871,15 @@ module dir_slice_tb;
     if (payload[8]) begin
       item.tracker = int'(payload[21:16]);
       item.gen = int'(payload[23:22]);
+    end else if (payload[9]) begin
+      int target;
+      target = int'(records[index][F_TXN +: 16]);
+      if (!r_snooped[target])
+        fail($sformatf("extra ack asked for txn %0d, which has no snoop", target));
+      r_extra[target]++;
+      if (r_snooped[target] && r_acks_left[target] == 0)
+        push_extra(target);
+      return;
     end else begin
       int target;
       target = int'(records[index][F_TXN +: 16]);
@@ -1095,6 +1187,7 @@ module dir_slice_tb;
     int max_cycles;
     int drain_start;
     bit in_reset;
+    bit quiet_window;
 
     // settings and cases
     cycle = 0;
@@ -1118,7 +1211,6 @@ module dir_slice_tb;
     window = 4096;
     rsp_depth = 4;
     snp_depth = 4;
-    rx_init = 16;
     for (int i = 0; i < MAX_RECORDS; i++) begin
       records[i] = '0;
       r_state[i] = 0;
@@ -1131,6 +1223,7 @@ module dir_slice_tb;
       r_last_ack[i] = -1;
       r_released[i] = 1'b0;
       r_first_out[i] = 1'b0;
+      r_extra[i] = 0;
     end
     $readmemh(case_path, records);
     if (kind_of(0) == K_END) begin
@@ -1184,23 +1277,18 @@ module dir_slice_tb;
       link_ack0_valid = 1'b0;
       link_ack1_valid = 1'b0;
 
+      quiet_window = in_reset_window();
+      if (quiet_window)
+        check_idle();
       if (!rst_n) begin
         if (trace)
           $display("%0d: in reset, rsp %b%b snp %b%b req credit %b%b ack credit %b%b", cycle,
                    ring_rsp1_valid, ring_rsp0_valid, link_snp1_valid, link_snp0_valid,
                    ring_req1_credit, ring_req0_credit, link_ack1_credit, link_ack0_credit);
-        if (cycle > reset_assert_cycle + 1 && cycle > 2) begin
-          if (ring_rsp0_valid || ring_rsp1_valid || link_snp0_valid || link_snp1_valid)
-            fail($sformatf("flit sent %0d cycles into reset (rsp %b%b, snp %b%b)",
-                           cycle - reset_assert_cycle, ring_rsp1_valid, ring_rsp0_valid,
-                           link_snp1_valid, link_snp0_valid));
-          if (ring_req0_credit || ring_req1_credit || link_ack0_credit || link_ack1_credit)
-            fail($sformatf("credit returned %0d cycles into reset (req %b%b, ack %b%b)",
-                           cycle - reset_assert_cycle, ring_req1_credit, ring_req0_credit,
-                           link_ack1_credit, link_ack0_credit));
-        end
         clear_models();
         in_reset = 1'b1;
+        if (quiet_window)
+          drive_stray_inputs();
         continue;
       end
       if (in_reset) begin
@@ -1223,6 +1311,8 @@ module dir_slice_tb;
       send_acks();
       take_credits();
       return_credits();
+      if (quiet_window && cycle < reset_end_cycle + RESET_TAIL)
+        drive_stray_inputs();
 
       // watchdogs
       if ((cycle & 63) == 0)

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/tb
+out=${TB_OUT:-build/tb}
 mkdir -p "$out"
 
 # ---- runs ----------------------------------------------------------
