@@ -42,7 +42,7 @@ the testbench's run list.
        nru-only updates only into an empty write queue, the access budget
        tabled by request type, and a stated workload mix.
      - ``test=workload`` (at least 2000 lookups per 1000 cycles),
-       ``test=random_banks``
+       ``test=throughput_random``
    * - DR-3
      - A group's population is 0 and a shared entry's vector names only
        that group. An ``RD_X`` expects 0 acks, none arrive, and the zero
@@ -75,7 +75,7 @@ the testbench's run list.
      - The completion enters B0 under the set interlock and clears the busy
        entry at B4, and the tracker is freed when that result reaches
        dispatch.
-     - ``test=conflict``, pipeline model
+     - ``test=contention``, pipeline model
    * - DR-7
      - The slice resets while the ring stop holds two of four credits,
        returns four more, and the ring stop overruns the buffer.
@@ -117,7 +117,7 @@ the testbench's run list.
      - medium
      - A freed tracker with waiters leaves its entry reserved for the
        oldest waiter, and replays go ahead of new lookups.
-     - ``test=conflict`` (bounded-wait check)
+     - ``test=contention`` (bounded-wait check)
    * - DR-13
      - Same-set lookups waited until the older left B4, so line-sequential
        streams ran at one lookup in four cycles per bank.
@@ -159,7 +159,7 @@ the testbench's run list.
      - medium
      - The transaction number is 16 bits, and each entry's awaited tracker
        and generation are kept in flops beside the register file.
-     - interface bit maps, ``test=conflict``
+     - interface bit maps, ``test=contention``
    * - DR-19
      - The plan holds a same-set lookup while the older one is in the SRAM
        or B2 stage, which allows one same-set lookup in three cycles, but
@@ -175,7 +175,7 @@ the testbench's run list.
      - medium
      - A replay clears the reservation of its awaited tracker in its set,
        whatever its outcome.
-     - ``test=conflict``, message model
+     - ``test=contention``, message model
    * - DR-21
      - An exclusive owner's group has population 0. The snoop to the owner
        expects acks that an offline agent never sends.

@@ -2,11 +2,11 @@
 # ------------------------------------------------------------------
 # check_floorplan.py   placed layout against the floorplan targets
 # ------------------------------------------------------------------
-"""Usage: check_floorplan.py LEVEL DATABASE CONFIG
+"""Usage: check_floorplan.py LEVEL DATABASE [CONFIG]
 
 LEVEL is dir_bank or dir_slice, DATABASE a placed .odb (or .def with
-the LEFs named by the flow settings), CONFIG the level's config.mk.
-Exits 1 with one line per miss.
+the LEFs named by the flow settings), CONFIG the level's config.mk,
+by default flow/LEVEL/config.mk. Exits 1 with one line per miss.
 """
 
 import os
@@ -42,6 +42,10 @@ EDGES = {
         (r"^(clk|rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)", "west"),
     ],
 }
+
+PORT_REGISTER_UM = 10.0
+PORT_REGISTER_DEPTH = 2
+BROADCAST = 4
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -249,6 +253,66 @@ def check_banks(block, misses):
     return ratio
 
 
+def port_registers(term):
+    """Scan flops reached from a block pin through at most two cells."""
+    inward = term.getIoType() == "INPUT"
+    found = set()
+    frontier = [term.getNet()]
+    for _ in range(PORT_REGISTER_DEPTH + 1):
+        following = []
+        for net in frontier:
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                if not (iterm.isInputSignal() if inward else iterm.isOutputSignal()):
+                    continue
+                inst = iterm.getInst()
+                if SCAN_FLOP.match(inst.getMaster().getName()):
+                    found.add(inst.getName())
+                    continue
+                following += [other.getNet() for other in inst.getITerms()
+                              if (other.isOutputSignal() if inward else other.isInputSignal())]
+        frontier = following
+    return found
+
+
+def check_port_registers(block, misses):
+    """Every port's own registers within the stated distance of its pin.
+
+    A register that several ports reach, as the reset reaches the port
+    valid registers, belongs to the port that reaches the fewest.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    reached = {}
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND") or not list(term.getBPins()):
+            continue
+        registers = port_registers(term)
+        if len(registers) <= BROADCAST:
+            reached[term.getName()] = registers
+    owners = {}
+    for port, registers in reached.items():
+        for name in registers:
+            owners.setdefault(name, []).append(port)
+    worst = 0.0
+    far = []
+    for port, registers in reached.items():
+        pin = list(block.findBTerm(port).getBPins())[0].getBBox()
+        for name in registers:
+            if len(registers) > min(len(reached[other]) for other in owners[name]):
+                continue
+            box = block.findInst(name).getBBox()
+            distance = (abs((box.xMin() + box.xMax() - pin.xMin() - pin.xMax()) / 2)
+                        + abs((box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2)) / dbu
+            worst = max(worst, distance)
+            if distance > PORT_REGISTER_UM:
+                far.append(f"{port} ({distance:.1f} um)")
+    if far:
+        misses.append(f"{len(far)} port registers lie more than {PORT_REGISTER_UM:.0f} um from their pins, "
+                      f"first {', '.join(far[:5])}")
+    return worst
+
+
 def check_layers(block, level, settings, misses):
     wanted = TOP_LAYER[level]
     if settings["MAX_ROUTING_LAYER"] != wanted:
@@ -262,9 +326,11 @@ def check_layers(block, level, settings, misses):
 # ---- main ----------------------------------------------------------
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in TOP_LAYER:
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in TOP_LAYER:
         raise SystemExit(__doc__)
-    level, path, config = sys.argv[1:]
+    level, path = sys.argv[1:3]
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    config = sys.argv[3] if len(sys.argv) == 4 else os.path.join(root, "flow", level, "config.mk")
     if not os.path.isfile(path) or not os.path.isfile(config):
         raise SystemExit(f"cannot read {path} or {config}")
     settings = flow_settings(config, ["MAX_ROUTING_LAYER", "CORE_UTILIZATION", "TECH_LEF", "SC_LEF",
@@ -279,10 +345,12 @@ def main():
     flops = check_scan(block, misses)
     chains = check_chains(block, misses)
     check_layers(block, level, settings, misses)
+    worst = check_port_registers(block, misses)
     if level == "dir_bank":
         figure = f"utilization {check_utilization(block, settings, misses):.1f}%"
     else:
         figure = f"outline ratio {check_banks(block, misses):.2f}:1"
+    figure += f", port registers within {worst:.1f} um of their pins"
 
     lengths = "/".join(str(length) for _, length in chains)
     print(f"{level}: {len(macros)} macros, {flops} flops, chains {lengths}, {figure}")

@@ -25,8 +25,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set inputs  [get_ports {rst_n scan_in* req_* cfg_* res_credit} -filter "direction == input"]
 set outputs [get_ports {scan_out* req_* cfg_* res_*} -filter "direction == output"]
 set tests   [get_ports {scan_en test_mode}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports clk] $inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $tests
+
+# clk has no driving cell here. The top's tree drives the bank's clock
+# pin, and the timing views written from this file would otherwise count
+# a port buffer into every arc of the bank.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $inputs $tests]
 set_load 5 $outputs
 
 # ---- top-side budget -----------------------------------------------

@@ -13,10 +13,12 @@ export DESIGN_NAME  = dir_bank
 
 # ---- floorplan variant ---------------------------------------------
 
-# One row of eight macros across the middle, or two rows of four.
-export BANK_MACRO_ROWS ?= 1
-ifeq ($(BANK_MACRO_ROWS),2)
-export FLOW_VARIANT ?= two_rows
+# One row of eight macros across the middle, or two rows of four in
+# the variant two_rows.
+ifeq ($(FLOW_VARIANT),two_rows)
+export BANK_MACRO_ROWS = 2
+else
+export BANK_MACRO_ROWS = 1
 endif
 
 # ---- macros ---------------------------------------------------------
@@ -36,8 +38,11 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The bank is mapped flat. Kept module boundaries left an inverter on
+# every registered output that crossed one, since the flops have QN only
+# and ABC cannot reach across a boundary to absorb it.
+export SYNTH_HIERARCHICAL      = 0
 
 # The platform's list of barred cells is replaced, since its own
 # assignment would win over a plain one here. DFFHQx4 has no scan twin,
@@ -86,11 +91,24 @@ export BANK_FENCE_DENSITY   = 0.5
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/bank_pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/port_reach.tcl
+export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/supply_connect.tcl
 export PLACE_DENSITY                 = 0.45
+
+# Pins stand at least three M5 tracks apart, and a port register is kept
+# within the reach of its pin, under the 10 um of the specification.
+export BANK_PIN_TRACKS               = 3
+export PORT_REACH_UM                 = 8
 
 # improve_placement moves fenced cells out of their regions (DPL-0008 on
 # the busy table), so the detailed placer only legalizes.
 export ENABLE_DPO                    = 0
+
+# ---- abstract ------------------------------------------------------
+
+# The slice is placed against the placed bank until the bank is routed.
+export ABSTRACT_SOURCE ?= 3_place
 
 # ---- routing -------------------------------------------------------
 

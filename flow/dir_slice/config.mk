@@ -23,10 +23,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 
 # ---- synthesis -----------------------------------------------------
 
-# The bank is read as its abstract, so its own top and its SRAM wrapper
-# stay out of the sources.
-export VERILOG_FILES          ?= $(filter-out %/dir_bank.sv %/sram_1rw_256x64.sv, \
-                                   $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND      = slang
 export SDC_FILE                = $(PROJECT_ROOT)/flow/constraints/dir_slice.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
@@ -34,8 +31,11 @@ export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The top is mapped flat, as the bank is. Kept module boundaries left an
+# inverter on every registered output that crossed one, and unbuffered
+# reset and enable nets that fan out across them.
+export SYNTH_HIERARCHICAL      = 0
 
 # The platform's list of barred cells is replaced, since its own
 # assignment would win over a plain one here. DFFHQx4 has no scan twin,
@@ -45,8 +45,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Synthesis alone also bars SLVT. Given all three flavours, ABC mapped
 # over a third of the cells to SLVT against a limit of 25%, and the
 # repair steps later bring SLVT in only where a path needs it.
+# Synthesis also takes the bank as a black box with the ports of its
+# RTL, so that the top's netlist does not wait for the bank's views.
+# The bank's SRAM view is read only so that its RTL elaborates. From
+# the floorplan on, the bank is its abstract.
 ifneq ($(filter do-yosys%,$(MAKECMDGOALS)),)
 override DONT_USE_CELLS += *_ASAP7_75t_SL
+export SYNTH_BLACKBOXES = dir_bank
+export ADDITIONAL_LIBS  = $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib
 endif
 
 # ---- corners -------------------------------------------------------
@@ -68,11 +74,20 @@ export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
+# The request side is fenced into the north spine.
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/slice_regions.tcl
+
 # ---- placement -----------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/slice_pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/port_reach.tcl
+export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/supply_connect.tcl
 export PLACE_DENSITY                 = 0.55
+
+# Every slice port is registered at its pin, here within 8 um.
+export PORT_REACH_UM                 = 8
 
 # ---- routing -------------------------------------------------------
 

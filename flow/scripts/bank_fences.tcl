@@ -5,49 +5,20 @@
 # Every bank port is registered within 10 um of its pin, so that each
 # crossing to the top is flop to flop over a short wire. The registers
 # of the north ports are fenced into a thin band along the north edge
-# and those of the south ports along the south edge. A register is
-# found from its port through at most two cells of logic.
+# and those of the south ports along the south edge. The pin order then
+# follows the registers along each band.
+
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set band  [expr {round($::env(BANK_PORT_BAND_UM) * $dbu)}]
 
-proc port_registers {bterm depth} {
-  set net [$bterm getNet]
-  set inward [expr {[$bterm getIoType] eq "INPUT"}]
-  set found {}
-  set frontier [list $net]
-  for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {($inward && ![$iterm isInputSignal]) || (!$inward && ![$iterm isOutputSignal])} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-          lappend found $inst
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {($inward && [$other isOutputSignal]) || (!$inward && [$other isInputSignal])} {
-            if {[$other getNet] ne "NULL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [lsort -unique $found]
-}
-
 # ---- bands ---------------------------------------------------------
 
 foreach {side patterns y_low y_high} [list \
-    north {req_* cfg_*} [expr {[$core yMax] - $band}] [$core yMax] \
+    north {req_* cfg_* rst_n} [expr {[$core yMax] - $band}] [$core yMax] \
     south {res_*}       [$core yMin] [expr {[$core yMin] + $band}]] {
   set region [odb::dbRegion_create $block "${side}_ports"]
   $region setRegionType EXCLUSIVE
@@ -65,13 +36,7 @@ foreach {side patterns y_low y_high} [list \
     if {!$matched} {
       continue
     }
-    # A port that fans out to many registers is a broadcast, not a
-    # port register, and stays out of the band.
-    set registers [port_registers $bterm 2]
-    if {[llength $registers] > 4} {
-      continue
-    }
-    foreach inst $registers {
+    foreach inst [port_registers $bterm 2 4] {
       if {[$inst getGroup] eq "NULL"} {
         $group addInst $inst
         incr count
@@ -85,12 +50,13 @@ foreach {side patterns y_low y_high} [list \
 
 # The busy table is matched in B3 beside the tag compare, so it is fenced
 # into the south band just below the macro row. Left free, the placer
-# put it in the north band, and the match crossed the row twice.
-set prefix "$::env(BANK_SOUTH_FENCE)/"
+# put it in the north band, and the match crossed the row twice. A flat
+# netlist keeps the module in the names of its flops alone, so the fence
+# then holds the table's flops and the placer brings their logic along.
 set members {}
 set area 0.0
 foreach inst [$block getInsts] {
-  if {[string first $prefix [$inst getName]] == 0} {
+  if {[regexp "^$::env(BANK_SOUTH_FENCE)\[./\]" [$inst getName]]} {
     lappend members $inst
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]

@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# flow_stage.py   run a flow stage when its inputs' content changed
+# ------------------------------------------------------------------
+"""Usage: flow_stage.py LEVEL STAGE [--variant NAME] [--extra FILE ...] [VAR=VALUE ...]
+
+Runs one ORFS stage of a level through its do- targets, but only when the
+content of its inputs, its settings or the previous stage changed. The
+checkout is laid anew for every session, so file times mean nothing here.
+The stage "check" runs scripts/check_placed.tcl in the level's flow
+environment, every time, on the database that CHECK_ODB names or else
+on the placed one.
+"""
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+WORK = ROOT / "build" / "flow"
+
+# ---- stages --------------------------------------------------------
+
+# Each stage names the do- targets it runs, in order, and the result it
+# leaves. Synthesis ends at the netlist, so that a level that reads a
+# hardened block needs the block's views only from the floorplan on.
+# Placement is split after global placement, which is as far as
+# continuous integration takes the bank. The abstract is written once
+# for each corner, in a session of its own, because with both corners
+# loaded the fast view takes the slow clock-to-output.
+STAGES = {
+    "synth":        (["do-yosys-canonicalize", "do-yosys"], "1_2_yosys.v"),
+    "floorplan":    (["do-1_synth", "do-floorplan"], "2_floorplan.odb"),
+    "global_place": (["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb"),
+    "place":        (["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
+    "abstract":     ([["do-generate_abstract", "CORNERS=slow"],
+                      ["do-generate_abstract", "CORNERS=fast"]], "{design}_fast.lib"),
+    "cts":          (["do-cts"], "4_cts.odb"),
+    "grt":          (["do-5_1_grt"], "5_1_grt.odb"),
+    "route":        (["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
+    "finish":       (["do-finish", "do-gds"], "6_final.gds"),
+}
+ORDER = list(STAGES)
+
+# A stage that needs the result of another than the one before it.
+AFTER = {"abstract": "place", "cts": "place"}
+
+# Views of other levels that a level reads from its floorplan on.
+def level_inputs(level, stage, settings):
+    if level != "dir_slice" or stage == "synth":
+        return []
+    bank = WORK / "results" / "asap7" / "dir_bank" / settings.get("BANK_VARIANT", "base")
+    return [bank / "dir_bank.lef", bank / "dir_bank_slow.lib", bank / "dir_bank_fast.lib"]
+
+
+def digest_files(paths):
+    hasher = hashlib.sha256()
+    for path in sorted(paths):
+        if not path.is_file():
+            sys.exit(f"flow_stage: input {path} is missing")
+        hasher.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path).encode())
+        hasher.update(path.read_bytes())
+    return hasher.hexdigest()
+
+
+def files_under(folder, patterns):
+    found = []
+    for pattern in patterns:
+        found.extend(p for p in (ROOT / folder).glob(pattern) if p.is_file())
+    return found
+
+
+def stage_inputs(level, stage):
+    config = [ROOT / "flow" / level / "config.mk", ROOT / "flow" / "outline.mk"]
+    constraints = files_under("flow/constraints", [f"{level}.flow.sdc"])
+    if stage == "synth":
+        return config + constraints + files_under("rtl", ["*.sv"])
+    return config + constraints + files_under("flow/scripts", ["*.tcl"])
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("level", choices=["dir_bank", "dir_slice"])
+    parser.add_argument("stage", choices=ORDER + ["check"])
+    parser.add_argument("--variant", default="base")
+    parser.add_argument("--extra", nargs="+", default=[], help="further input files")
+    parser.add_argument("--dry", action="store_true", help="only say whether the stage would run")
+    args, rest = parser.parse_known_args()
+    make_args = [arg for arg in rest if arg != "--"]
+    if any("=" not in arg for arg in make_args):
+        parser.error(f"make arguments must be VAR=VALUE: {make_args}")
+    settings = dict(arg.split("=", 1) for arg in make_args)
+
+    base = ["make", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
+            f"DESIGN_CONFIG={ROOT / 'flow' / args.level / 'config.mk'}",
+            f"WORK_HOME={WORK}", f"FLOW_VARIANT={args.variant}"] + make_args
+    if args.stage == "check":
+        command = base + ["run", f"RUN_SCRIPT={ROOT / 'scripts' / 'check_placed.tcl'}",
+                          "RUN_LOG_NAME_STEM=check_placed"]
+        print("flow_stage:", " ".join(command), flush=True)
+        sys.exit(subprocess.run(command, cwd=os.environ["FLOW_HOME"]).returncode)
+
+    results = WORK / "results" / "asap7" / args.level / args.variant
+    stamps = WORK / "stamps" / args.level / args.variant
+    stamps.mkdir(parents=True, exist_ok=True)
+
+    # ---- input digest ----------------------------------------------
+
+    # The thread count changes no result, so it stays out of the digest.
+    index = ORDER.index(args.stage)
+    before = AFTER.get(args.stage, ORDER[index - 1] if index else None)
+    previous = ""
+    if before:
+        previous_stamp = stamps / f"{before}.sha"
+        if not previous_stamp.exists():
+            sys.exit(f"flow_stage: {args.level} {before} ({args.variant}) has not been run")
+        previous = previous_stamp.read_text().strip()
+    inputs = stage_inputs(args.level, args.stage) + level_inputs(args.level, args.stage, settings)
+    inputs += [Path(p).resolve() for p in args.extra]
+    settings_text = " ".join(sorted(arg for arg in make_args if not arg.startswith("NUM_CORES=")))
+    digest = hashlib.sha256((previous + digest_files(inputs) + settings_text).encode()).hexdigest()
+
+    stamp = stamps / f"{args.stage}.sha"
+    targets, result = STAGES[args.stage]
+    result = result.format(design=args.level)
+    if stamp.exists() and stamp.read_text().strip() == digest and (results / result).exists():
+        print(f"flow_stage: {args.level} {args.stage} ({args.variant}) is up to date")
+        return
+    if args.dry:
+        print(f"flow_stage: {args.level} {args.stage} ({args.variant}) would run")
+        return
+
+    # ---- run -------------------------------------------------------
+
+    # Stamps of stages that read this one no longer hold once it runs.
+    stale = {args.stage}
+    for later in ORDER[index + 1:]:
+        if AFTER.get(later, ORDER[ORDER.index(later) - 1]) in stale:
+            stale.add(later)
+    for name in stale:
+        (stamps / f"{name}.sha").unlink(missing_ok=True)
+
+    runs = targets if isinstance(targets[0], list) else [targets]
+    for run in runs:
+        command = base + run
+        print("flow_stage:", " ".join(command), flush=True)
+        subprocess.run(command, cwd=os.environ["FLOW_HOME"], check=True)
+    if not (results / result).exists():
+        sys.exit(f"flow_stage: {args.level} {args.stage} left no {result}")
+    stamp.write_text(digest + "\n")
+
+
+if __name__ == "__main__":
+    main()
