@@ -58,3 +58,32 @@ core.
      - --
      - --
      - 64,512 top cells
+   * - 5
+     - dir_bank
+     - placement
+     - +39.3
+     - 0
+     - +1.1
+     - --
+     - --
+     - 25,877 cells, 52%, 0% SLVT
+   * - 6
+     - dir_slice
+     - placement
+     - +1.3
+     - 0
+     - -10.9
+     - --
+     - --
+     - 49,552 top cells, 0% SLVT
+
+Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
+and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f. Hold
+before the clock tree is judged with ideal clocks and is only a guide.
+The records below explain the runs that decided something.
+
+- ``bank_placement.rst``: runs 1 to 3 and 5, the bank's worst paths and
+  what moved them.
+- ``slice_placement.rst``: runs 4 and 6, the spine paths.
+- ``throughput.rst``: the testbench runs that took the sustained rate from
+  1,921 to 2,000 lookups per 1000 cycles.

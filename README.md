@@ -8,13 +8,53 @@ south, counts the acks and answers the ring stop. It is built as a top,
 `dir_slice`, and four copies of the hardened bank partition `dir_bank`
 (eight ways by 256 sets in eight 256x64 SRAMs each), 34 SRAMs in all.
 
-![dir_bank placed](runs/dir_bank_place.png)
+![dir_bank placed, run 3](runs/dir_bank_place.png)
 
-FIGURES_TABLE
+The targets of the specification, and what the latest runs measured, are
+listed below. Placement figures are at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and 33 ps uncertainty, before the clock tree and without
+extracted parasitics, and rest on the typical-only SRAM views, so they are
+estimates. Runs are numbered as in `runs/table.rst`.
+
+| Target | Limit | Measured | From |
+|---|---|---|---|
+| Uncontended latency | at most 12 cycles | 11 cycles | bench `+test=latency`, commit f06c58f |
+| Sustained rate, evenly spread | at least 2000 lookups per 1000 cycles | 2000 | bench `+test=workload`, commit f06c58f |
+| Rate with random bank choice | reported | 1909 | bench `+test=throughput_random`, commit f06c58f |
+| Bank setup slack, placed | at least -55 ps at this stage | +39.3 ps | run 5 |
+| Slice setup slack, placed | at least -55 ps at this stage | +1.3 ps | run 6 |
+| Bank utilization | 52% | 52% | run 5 |
+| Slice outline | 5:1 | 768.96 x 153.90 um, 5.00:1 | run 6 |
+| Channels between banks | at most 12 um | 10 um | run 6 |
+| SLVT share | at most 25% | 0% bank, 0% top | runs 5 and 6 |
+| Routing layers | bank M6, top M7 | set in the flow, not yet routed | -- |
+| Static IR drop | 1.5% bank, 1.5% top | not yet run | -- |
+| Hold at FF | 8 ps uncertainty | not yet judged on a clock tree | -- |
+| Placed cells | about 122,000 (4 x 26,000 + 18,000) | 4 x 25,877 + 49,552 = 153,060 | runs 5 and 6 |
+| Line and branch coverage | at least 90% | bank 100% and 100%, slice 99.8% and 99.5% | sign-off coverage, commit f06c58f |
+| Mutants caught | 26 of 30 and 14 of 20 | bank 28 and 19, slice 27 and 20 | sign-off mutants, commit f06c58f |
 
 ## Status
 
-STATUS_TEXT
+The design is at its trial netlist: both levels are placed at full size at
+1.111 ns. Nothing is signed off. The clock trees, routing, GDS, timing
+views of the routed bank, IR drop, DRC and LVS, the scan shift simulation
+and the flat timing check have not been run yet, and `make signoff` does not
+exist yet. The list of open items is `signoff/pending`.
+
+The top holds about 49,600 placed cells against the plan's 18,000, because
+the queue depths that the specification sets (bank request queues, result
+buffers, port buffers, response queue, conflict-queue tags) take about
+9,000 flops, and every ASAP7 scan flop has an inverted output. The
+corrected estimate of the slice is about 153,000 placed cells. `TRACKERS`
+stays at 32: the sustained rate of 2000 lookups per 1000 cycles leaves no
+margin, and the stock of three trackers in each bank already holds 12 of
+the 32.
+
+The locked limits give planned sizes of 52,000 cells for the bank and
+36,000 for the top, twice the customer's figures of 26,000 and 18,000.
+They are used as they stand, and the difference is listed in
+`signoff/pending`.
 
 ## Layout of the repository
 
