@@ -5,8 +5,9 @@
 # Runs in the level's flow environment (make run) on CHECK_ODB, by
 # default the placed database, and reads the level's own SDC_FILE, not
 # the canonical copy, which has already dropped whatever matched nothing.
-# CHECK_LEGAL = 0 leaves out the cell legality check on a database from
-# global placement, whose cells are not yet on their sites.
+# CHECK_LEGAL = 0 leaves out cell legality and the grid's reach to every
+# cell on a database from global placement, whose cells are not yet on
+# their rows. Their supply pins are still checked.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -124,6 +125,9 @@ foreach net [$block getNets] {
   }
   if {[llength [$net getBTerms]] == 0} {
     miss "supply net [$net getName] has no block pin"
+  }
+  if {[info exists ::env(CHECK_LEGAL)] && !$::env(CHECK_LEGAL)} {
+    continue
   }
   if {[catch {check_power_grid -net [$net getName]} connected] || !$connected} {
     miss "supply net [$net getName] fails check_power_grid"
