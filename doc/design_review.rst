@@ -201,3 +201,43 @@ the testbench's run list.
        keeping the last for completions and clears, and a lookup held on the
        stock issues when a completion is queued behind it.
      - ``test=trackers``
+   * - DR-24
+     - MC-1 of the protocol model checks: a snoop reaches an agent before that agent's earlier grant, and the agent keeps a line that no entry covers.
+     - high
+     - Open. The proposed agent rule and the requester fields in the snoop flit are not yet in the interface or the RTL.
+     - message model (finding MC-1); no bench case yet
+   * - DR-25
+     - MC-2: a waiter whose BUSY result is still in the result buffer when the completion is sent gets no reservation.
+     - medium
+     - Open. Fairness only; the waiter keeps its place in the conflict queue. The bank-side waited flag is proposed.
+     - message model (MC-2); ``test=contention`` checks a bounded wait
+   * - DR-26
+     - MC-3: the oldest waiter's replay gets RETRY and loses the reservation.
+     - medium
+     - Open. Fairness only. The proposed hand-over of the tracker is not in the RTL.
+     - message model (MC-3); ``test=contention`` checks a bounded wait
+   * - DR-27
+     - MC-4: a reserved entry outlives its tracker, which is granted and stamped again.
+     - high
+     - The busy table is indexed by tracker number, so a second stamp overwrites the reservation instead of overflowing the table (specification section 5.1). The waiter loses only its priority. The hand-over is open.
+     - pipeline model (MC-4)
+   * - DR-28
+     - MC-5: a waiter's tracker returns to the same generation and idles in a stock, and the waiter is never released.
+     - high
+     - A waiter is released when its tracker is at another generation or is not active, as the RTL does and section 5.4 now states.
+     - message model (MC-5), ``test=contention``
+   * - DR-29
+     - MC-6: a lookup waiting for the stock blocks the completions behind it.
+     - high
+     - Fixed differently from the model's correction, by DR-23. That fix is not yet checked in the model, which checks only the deletion of the stock hold.
+     - ``test=trackers``; pipeline model with its own correction
+   * - DR-30
+     - MC-7: the write queue takes one update more than its depth.
+     - medium
+     - The bank holds a lookup while the queue entries plus the operations in flight reach four (section 4.2 rule 5). Not yet checked in the model at full depth.
+     - pipeline model (MC-7), ``test=directed``
+   * - DR-31
+     - MC-8: a dropped nru-only update is still forwarded from the B4 register.
+     - low
+     - No change. nru bits are a hint (section 3.3), and the forwarded value can only change which valid way is chosen as a victim.
+     - pipeline model (MC-8)

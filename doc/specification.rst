@@ -366,8 +366,10 @@ wait in stocks and at most 20 are active at once.
 
 ``BUSY`` and ``RETRY`` results are queued in the 64-entry conflict queue, a
 FIFO, with the tracker and generation that they wait on. The head of the
-queue is replayed once its tracker has been freed at that generation, or at
-once for a ``RETRY``. Replays enter their bank's request queue ahead of new
+queue is replayed once its tracker is at another generation or is not
+active (free or in a stock), or at once for a ``RETRY``. A tracker can come
+back to the same generation after four uses, so the test on activity is
+needed as well. Replays enter their bank's request queue ahead of new
 lookups. The ingress counts lookups in flight against free conflict-queue
 entries and holds new lookups when every entry may be needed, so a lookup
 that returns ``BUSY`` always finds a place.
@@ -749,3 +751,220 @@ The other limits are listed below.
    SRAM power for IR analysis         2.5 mW per macro
    Acks                               at most 256 a tracker, two a cycle
    =================================  ==========================================================
+
+15. Protocol model checks
+=========================
+
+15.1 Models and runs
+--------------------
+
+The protocol is checked with two Murphi models before its RTL is trusted.
+The message model (``model/dir_msg.m``) holds one bank and one set, two
+agents alone in groups 0 and 1, two trackers and the agents' caches. Its
+bank decides each lookup in one step by the rules of sections 3, 5 and 6,
+and requests, responses, snoops and acks travel as unordered messages. The
+pipeline model (``model/dir_pipe.m``) clocks one bank through B0 to B4 with
+the request buffer, the write queue, the B4 register, the busy table and the
+tracker stock, and compares the words that every lookup decides on in B3
+with a reference copy updated in issue order.
+
+``make model`` compiles the verifiers with ``cc -O2 -mcx16 -pthread`` and
+runs them on eight threads. ``make -f model/Makefile.model model-findings``
+runs every finding of section 15.2 again with its correction switched off
+and passes only if each counterexample is still found. The runs are listed
+below.
+
+.. table:: Model runs
+
+   ==============  ===============================================  ===========  ========  ===========================
+   Run             Size                                             States       Time      Deadlock check
+   ==============  ===============================================  ===========  ========  ===========================
+   msg_one_way     1 way, 2 regions, 2 lines, live populations      2,910,924    106 s     liveness and stuck states
+   msg_two_ways    2 ways, 3 regions, 1 line                        15,491,312   84 s      drain and stuck states
+   pipe_one_way    1 way, 2 regions, set 1 as traffic               45,459,760   203 s     stuttering states
+   pipe_two_ways   2 ways, 2 regions, bounded to 22 cycles          about 6.5 M  34 s      stuttering states
+   ==============  ===============================================  ===========  ========  ===========================
+
+The bounded run explores on eight threads, so the states that it reaches
+within 22 cycles, and their count, vary from run to run. All four runs pass
+with the corrections of section 15.2. The message model checks ownership
+(an exclusive copy is the only copy and belongs to the entry's owner),
+coverage (every held line is present in its entry for the holder's group
+or owner), order (a response leaves only after every ack of its transaction,
+and no newer request is served on a way owed to the oldest waiter) and that
+every request is answered. The pipeline model checks that every lookup sees
+every older update, that no update is lost, that the busy table names each
+tracker and each way once, that the write queue never overflows, and that
+the bank never stops.
+
+15.2 Findings
+-------------
+
+The protocol as first specified fails in the eight cases below. Each
+correction is checked in the models. Which corrections the RTL and the
+testbench already carry is stated in the Matara-DIR Design Review (rows
+DR-24 to DR-31), and the rest are open.
+
+.. table:: Findings
+
+   ====  ========  ===============================================================  ===================================
+   ID    Severity  Failing case                                                     Correction
+   ====  ========  ===============================================================  ===================================
+   MC-1  high      A snoop overtakes an earlier grant and the agent keeps the line  agent rule, requester in snoop flit
+   MC-2  medium    A waiter still in the result path gets no reservation            bank marks busy entries it refuses
+   MC-3  medium    The oldest waiter's replay gets ``RETRY`` and loses its place    tracker handed over to the waiter
+   MC-4  high      A reserved entry outlives its tracker, which is stamped again    tracker handed over to the waiter
+   MC-5  high      A waiter's tracker wraps to the same generation and idles        release on an idle tracker
+   MC-6  high      A lookup waiting for the stock blocks the completions behind it  lookups never wait for the stock
+   MC-7  medium    The write queue takes one update more than its depth             hold lookups one entry earlier
+   MC-8  low       A dropped nru-only update is still forwarded from B4             dropped updates are not forwarded
+   ====  ========  ===============================================================  ===================================
+
+In the stimuli below, regions A and B share one set of one bank, agent ``a``
+is in group 0 and agent ``b`` in group 1, and a set of one way is obtained
+with ``WAY_EN`` = 0x01 in a slice whose set is still invalid.
+
+**MC-1.** Agent ``b`` sends ``RD_S`` to line 1 of B, and the miss fills way
+0 with ``GRANT_S``, which the ring model holds back. Agent ``a`` sends
+``RD_S`` to A, and the miss recalls B with a snoop of group 1 for line 1.
+The link model delivers that snoop to agent ``b`` before the held grant, so
+agent ``b`` acks with nothing held and then installs line 1 of B from the
+grant. The completion installs A, and agent ``b`` holds a line that no entry
+covers. The same race breaks ownership when the late grant is ``GRANT_E``.
+The slice cannot prevent it, because grants and snoops use different
+networks. The correction is an agent rule with one snoop field. The snoop
+flit carries the requesting agent in bits 82:77 and its transaction number
+in bits 98:83. An agent that receives a snoop of another agent's
+transaction for a line on which it has ``RD_S`` or ``RD_X`` outstanding
+acks it, and uses the later grant for the one access without keeping the
+line. A snoop of the agent's own transaction leaves its request alone. An
+agent also sends no request for a line until the ``EVICT_OK`` of that line
+has arrived.
+
+**MC-2.** Agent ``b`` fills B with ``RD_S`` and then sends ``RD_S`` to A,
+which recalls B with tracker T. Agent ``a`` sends ``RD_S`` to B, which
+reaches B3 after the recall and gets ``BUSY`` on T. Agent ``b`` acks at once,
+and T's completion is sent while the ``BUSY`` result is still in the result
+buffer, so ``req_waiters`` is 0 and the entry is cleared. Agent ``b`` then
+sends ``RD_S`` to line 1 of A, which is served before agent ``a``'s replay.
+The correction moves the decision into the bank. A busy entry gets a
+``waited`` flag when the bank returns ``BUSY`` on it, and a completion
+reserves its entry when the flag is set, so ``req_waiters`` is not needed.
+
+**MC-3.** Agent ``b`` holds A, whose recall by agent ``a`` with tracker T1
+empties the bank's stock. Agent ``b`` sends ``RD_S`` to A, gets ``BUSY`` on
+T1, and T1's completion reserves the way for it. Before the pool grants the
+bank a tracker, agent ``b``'s replay misses, needs a recall and gets
+``RETRY``, which clears the reservation. Agent ``a`` then sends ``RD_S`` to
+line 0 of B, which hits and is served first.
+
+**MC-4.** Agent ``b`` fills B and upgrades it with ``RD_X`` (tracker T0). A
+lookup of another set in the same bank needs a snoop (tracker T1). Agent
+``a`` sends ``RD_S`` to B and gets ``BUSY`` on T0. Both trackers complete,
+T0's entry is reserved for agent ``a``, and T0 is freed and granted back to
+the stock. Before agent ``a``'s replay, a second snooping lookup of the
+other set is stamped with T0, so the busy table names T0 twice. A table of
+``TRACKERS`` entries can then overflow, and a table indexed by tracker loses
+the reservation. The correction for MC-3 and MC-4 hands the tracker over.
+A completion that reserves its entry keeps its tracker out of the pool,
+although its response is sent and its generation advances. The first replay
+that waits on the reservation clears it, and if it needs snoops it is
+stamped with that tracker at its new generation instead of from the stock.
+Otherwise its result returns the tracker to the pool. A result therefore
+needs one more bit, which tells the top that a ``COMPLETE`` keeps its
+tracker and that a replay's result returns or takes over the held tracker.
+
+**MC-5.** The head of the conflict queue waits on a tracker whose acks the
+link model holds back. Behind it, a lookup waits on tracker T at generation
+g. T completes and is used again until its generation is g once more (four
+uses with two generation bits), and then sits in a stock while traffic
+stops. The queue releases a waiter only when the tracker's generation
+differs, so the waiter and every entry behind it stay queued for ever once
+the head's acks arrive. The correction releases a waiter when its tracker
+is at another generation or is not active (free, in a stock or held).
+
+**MC-6.** Agent ``b`` fills B and upgrades it with ``RD_X`` (tracker T0), and
+a lookup of another set needs a snoop (tracker T1), which empties the stock
+while the pool has no free tracker. Agent ``a`` sends ``RD_S`` to B, which
+waits in B0 for the stock. The acks of both trackers then arrive, and their
+completions wait in the request buffer behind that lookup, or cannot enter
+it, so no tracker is ever freed. With ``TRACKERS`` = 32 this happens as soon
+as every tracker is active and each bank has a lookup at the head of its
+buffer. The correction deletes issue rule 3 of section 4.2. A lookup issues
+with an empty stock, and one that needs a tracker at B4 gets ``RETRY``, as
+specified. The conflict queue should hold a ``RETRY`` until the pool has
+granted its bank a tracker, so that it does not circle through the bank.
+
+**MC-7.** Two sets of one bank receive updating operations on alternate
+cycles, such as completions and lookups that fill a way or invalidate an
+owned line, so that every macro cycle is a read. The write queue fills, but
+B0 sees it full only one cycle before the macro cycle that it frees, while
+B4 adds one update in every cycle. The queue then takes one entry more than
+its depth (a fifth entry in the slice). The correction holds a lookup while
+the queue holds three entries or more.
+
+**MC-8.** With two ways, agent ``b`` fills B in way 0 and upgrades it with
+``RD_X``, and agent ``a`` fills A in way 1, which sets the nru bit of way 0.
+The completion writes way 0 with nru 0. Agent ``a`` repeats ``RD_S`` to A,
+which changes only the nru bit of way 0 and is dropped because the write
+queue is not empty. The B4 register still holds it, and a lookup of the set
+two cycles later decides on an nru bit that the macros never receive.
+Section 4.3 states that every B4 update enters the write queue, which
+section 4.4 contradicts for nru-only updates. The correction clears the
+B4 register's way mask when its update is dropped.
+
+15.3 Decisions
+--------------
+
+The models had to decide the points below, which the specification does
+not state.
+
+- Grants, snoops, acks and requests travel unordered, and bank results
+  reach dispatch in issue order.
+- Each agent has at most one request outstanding and sends ``EVICT`` only
+  for a line that it holds. Agents may also drop lines without ``EVICT``.
+- A completion finds its busy entry by tracker and generation among entries
+  that are not reserved. A replay clears the reserved entry of its set that
+  matches its awaited tracker and generation. A reserved entry keeps its
+  recall flag.
+- A replay after ``RETRY`` waits on no tracker, so no reservation exempts
+  it.
+- The B4 register holds a set, a way mask and the words that its update
+  wrote, not the whole set.
+- B0 decides whether the macros read or write one cycle ahead, so a write
+  uses the macros in the cycle after B0 issued no lookup.
+- The write queue takes a new entry in the same edge in which its oldest
+  entry leaves. "The queue is empty" for an nru-only update means the queue
+  as registered when the update is in B4.
+- ``req_waiters``, as first specified, is decided when the top sends the
+  completion.
+- A ``GROUP_POP`` write takes an agent offline only when the agent holds no
+  line and has no request outstanding, and the agent acks snoops until the
+  write's ``CFG_ACK``.
+- The pool grants its lowest free tracker.
+
+15.4 What the models leave out
+------------------------------
+
+The message model leaves out regions of four lines (it uses two, and one in
+the two-way run), generations of two bits (it uses one, so that they wrap
+sooner), more than one request in an agent, acks in flight apart from their
+snoop, correctable and uncorrectable words, clears, way enables, nru bits
+(a victim is the lowest valid way that is not busy), live populations above
+1, and the ingress queues, credits and timing of the top. Its two-way run
+also leaves out live population writes and silent drops, and replaces the
+liveness proof, which would take too long at that size, by a stuck-state
+check after the agents stop.
+
+The pipeline model leaves out a write queue of four entries and a request
+buffer of six (it uses two of each, with the write-queue rule scaled to the
+depth), more than two lookups outstanding, regions of more than one line,
+agents' caches, and a result path with credits and delay (the top takes each
+result in the cycle in which it leaves B4, and acks arrive as one event). It
+holds a ``RETRY`` until the stock is refilled, and leaves out correctable and
+uncorrectable words, scrub, clears, way enables, configuration and the
+initialization sweep. Its deadlock check is rumur's stuttering detection,
+because a liveness proof would take too long. The correction of MC-7 was
+checked in a separate run with three lookups outstanding, which reached no
+overflow in 48,422,997 states within 17 cycles, the depth of the
+counterexample.
