@@ -26,25 +26,7 @@ sdc  = ["flow/constraints/dir_bank.shift.sdc"]
 
 # The top side of every bank port takes 70% of the period.
 [[timing.port]]
-name      = "req_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.778]
-output_ns = [0.0, 0.778]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.0
-against   = "mean"
-
-[[timing.port]]
-name      = "cfg_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.778]
-output_ns = [0.0, 0.778]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5.0
-against   = "mean"
-
-[[timing.port]]
-name      = "res_*"
+name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.778]
 output_ns = [0.0, 0.778]
