@@ -66,9 +66,9 @@ bank-two-rows:
 
 # ---- slice top -----------------------------------------------------
 
-slice-synth:
+slice-synth: bank-abstract
 	$(STAGE) dir_slice synth $(FLOW_ARGS)
-slice-floorplan: slice-synth bank-abstract
+slice-floorplan: slice-synth
 	$(STAGE) dir_slice floorplan $(FLOW_ARGS)
 slice-gp: slice-floorplan
 	$(STAGE) dir_slice global_place $(FLOW_ARGS)

@@ -25,15 +25,13 @@ WORK = ROOT / "build" / "flow"
 # ---- stages --------------------------------------------------------
 
 # Each stage names the do- targets it runs, in order, and the result it
-# leaves. Synthesis ends at the netlist, so that a level that reads a
-# hardened block needs the block's views only from the floorplan on.
-# Placement is split after global placement, which is as far as
+# leaves. Placement is split after global placement, which is as far as
 # continuous integration takes the bank. The abstract is written once
 # for each corner, in a session of its own, because with both corners
 # loaded the fast view takes the slow clock-to-output.
 STAGES = {
-    "synth":        (["do-yosys-canonicalize", "do-yosys"], "1_2_yosys.v"),
-    "floorplan":    (["do-1_synth", "do-floorplan"], "2_floorplan.odb"),
+    "synth":        (["do-yosys-canonicalize", "do-yosys", "do-1_synth"], "1_synth.odb"),
+    "floorplan":    (["do-floorplan"], "2_floorplan.odb"),
     "global_place": (["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb"),
     "place":        (["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
     "abstract":     ([["do-generate_abstract", "CORNERS=slow"],
@@ -48,9 +46,9 @@ ORDER = list(STAGES)
 # A stage that needs the result of another than the one before it.
 AFTER = {"abstract": "place", "cts": "place"}
 
-# Views of other levels that a level reads from its floorplan on.
+# Views of other levels that a level reads, from synthesis on.
 def level_inputs(level, stage, settings):
-    if level != "dir_slice" or stage == "synth":
+    if level != "dir_slice":
         return []
     bank = WORK / "results" / "asap7" / "dir_bank" / settings.get("BANK_VARIANT", "base")
     return [bank / "dir_bank.lef", bank / "dir_bank_slow.lib", bank / "dir_bank_fast.lib"]

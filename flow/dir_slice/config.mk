@@ -23,7 +23,10 @@ export GDS_ALLOW_EMPTY  = fake.*
 
 # ---- synthesis -----------------------------------------------------
 
-export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The bank is read as its abstract, so its own top and its SRAM wrapper
+# stay out of the sources.
+export VERILOG_FILES          ?= $(filter-out %/dir_bank.sv %/sram_1rw_256x64.sv, \
+                                   $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND      = slang
 export SDC_FILE                = $(PROJECT_ROOT)/flow/constraints/dir_slice.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
@@ -45,14 +48,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Synthesis alone also bars SLVT. Given all three flavours, ABC mapped
 # over a third of the cells to SLVT against a limit of 25%, and the
 # repair steps later bring SLVT in only where a path needs it.
-# Synthesis also takes the bank as a black box with the ports of its
-# RTL, so that the top's netlist does not wait for the bank's views.
-# The bank's SRAM view is read only so that its RTL elaborates. From
-# the floorplan on, the bank is its abstract.
 ifneq ($(filter do-yosys%,$(MAKECMDGOALS)),)
 override DONT_USE_CELLS += *_ASAP7_75t_SL
-export SYNTH_BLACKBOXES = dir_bank
-export ADDITIONAL_LIBS  = $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib
 endif
 
 # ---- corners -------------------------------------------------------
