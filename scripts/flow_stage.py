@@ -35,6 +35,7 @@ STAGES = {
     "global_place": (["do-3_1_place_gp_skip_io", "do-3_2_place_iop", "do-3_3_place_gp"], "3_3_place_gp.odb"),
     "place":        (["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
     "abstract":     ([["do-generate_abstract", "CORNERS=slow"],
+                      ["do-generate_abstract", "CORNERS=typical"],
                       ["do-generate_abstract", "CORNERS=fast"]], "{design}_fast.lib"),
     "cts":          (["do-cts"], "4_cts.odb"),
     "grt":          (["do-5_1_grt"], "5_1_grt.odb"),

@@ -28,7 +28,7 @@ sdc  = ["flow/constraints/dir_slice.shift.sdc"]
 name = "dir_bank"
 lef  = "build/flow/results/asap7/dir_bank/base/dir_bank.lef"
 gds  = "build/flow/results/asap7/dir_bank/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/dir_bank/base/dir_bank_slow.lib", fast = "build/flow/results/asap7/dir_bank/base/dir_bank_fast.lib" }
+lib  = { slow = "build/flow/results/asap7/dir_bank/base/dir_bank_slow.lib", typical = "build/flow/results/asap7/dir_bank/base/dir_bank_typical.lib", fast = "build/flow/results/asap7/dir_bank/base/dir_bank_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

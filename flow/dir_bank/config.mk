@@ -62,6 +62,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The typical view is written only for the abstract, since sign-off
+# reads every macro at the typical corner too.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ---- floorplan -----------------------------------------------------
 
 # Target for the placed design: cells, taps and macros over the core.
