@@ -22,6 +22,27 @@ sdc  = ["flow/constraints/dir_slice.func.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/dir_slice.shift.sdc"]
 
+# ---- other port budgets -------------------------------------------
+
+# The locked entries bind the ring and link ports in mission mode. Clock,
+# reset and scan ports get the tester's half period in mission mode, and
+# in scan shift every port keeps at least the north edge's 445 ps.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.556]
+output_ns = [0.0, 0.556]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 # ---- macros --------------------------------------------------------
 
 [[macro]]
