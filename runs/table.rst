@@ -77,6 +77,16 @@ core.
      - --
      - 49,552 top cells, 0% SLVT
 
+   * - 7
+     - dir_bank
+     - placement
+     - 0 or better
+     - 0
+     - --
+     - --
+     - --
+     - clean checkout of commit 135f5c0, as CI runs it
+
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
