@@ -40,7 +40,21 @@ The repair's own lines in run 6 are these::
      289* | ... |   -9.363 |   -53389.8 |     -135.8 |    194
     final | ... |    1.316 |   -53339.9 |        0.0 |      0
 
-3. Not checked
+3. Run 8
+========
+
+Run 6 met timing only because the placer put the ingress in the south
+spine, leaving 251 slice port registers up to 283 um from their pins, which
+breaks the interface rule that every input is registered at its pin. With
+a 20 um north spine, the request side fenced at mid-length and the port
+registers moved to their pins, the slack was -638.8 ps before repair and
+-196.6 ps when the repair was stopped. The limiting path runs from the
+ingress port buffer through its output select (fanout 68 to 96) and up to
+470 ps of wire into a bank request queue. It needs an RTL change: register
+the port buffer's head with a replicated select and store the bank number
+with each flit. The settings of run 8 are not committed.
+
+4. Not checked
 ==============
 
 The fast corner showed -10.9 ps of hold with ideal clocks, which the clock

@@ -22,7 +22,7 @@ estimates. Runs are numbered as in `runs/table.rst`.
 | Sustained rate, evenly spread | at least 2000 lookups per 1000 cycles | 2000 | bench `+test=workload`, commit f06c58f |
 | Rate with random bank choice | reported | 1909 | bench `+test=throughput_random`, commit f06c58f |
 | Bank setup slack, placed | at least -55 ps at this stage | +39.3 ps (no negative slack again in run 7, from a clean checkout of 135f5c0) | runs 5 and 7 |
-| Slice setup slack, placed | at least -55 ps at this stage | +1.3 ps | run 6 |
+| Slice setup slack, placed | at least -55 ps at this stage | not met: +1.3 ps in run 6 only because the ingress was placed in the south spine with port registers up to 283 um from their pins; with the registers at their pins, -196.6 ps after repair (ingress port-buffer select into the request queues, an RTL change is needed) | runs 6 and 8 |
 | Bank utilization | 52% | 52% | run 5 |
 | Slice outline | 5:1 | 768.96 x 153.90 um, 5.00:1 | run 6 |
 | Channels between banks | at most 12 um | 10 um | run 6 |
