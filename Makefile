@@ -11,7 +11,7 @@ BANK_OUT   := build/flow/results/asap7/dir_bank/base
 SLICE_OUT  := build/flow/results/asap7/dir_slice/base
 
 .PHONY: ci bench cases model lint docs \
-        bank-synth bank-floorplan bank-gp bank-place bank-abstract bank-cts bank-grt bank-route bank-finish bank-views bank bank-two-rows \
+        bank-synth bank-floorplan bank-gp bank-place bank-abstract bank-cts bank-grt bank-route bank-finish bank-views bank bank-two-rows slice-views \
         slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-finish slice \
         check-floorplan four-state bank-scan-shift scan-shift early signoff handoff clean
 
@@ -76,11 +76,10 @@ bank-two-rows:
 
 # ---- slice top -----------------------------------------------------
 
-# The slice reads the bank's abstract from its placement, as far as
-# continuous integration takes the bank, or its views from the routed
-# bank with BANK_VIEWS=views.
-BANK_VIEWS ?= abstract
-slice-synth: bank-$(BANK_VIEWS)
+# The slice is synthesized and placed against the bank's abstract from its
+# placement, as far as continuous integration takes the bank, and its
+# clock tree onward reads the views of the routed bank.
+slice-synth: bank-abstract
 	$(STAGE) dir_slice synth $(FLOW_ARGS)
 slice-floorplan: slice-synth
 	$(STAGE) dir_slice floorplan $(FLOW_ARGS)
@@ -89,7 +88,7 @@ slice-gp: slice-floorplan
 slice-place: slice-gp
 	$(STAGE) dir_slice place $(FLOW_ARGS)
 	$(STAGE) dir_slice check $(FLOW_ARGS)
-slice-cts: slice-place
+slice-cts: slice-place bank-views
 	$(STAGE) dir_slice cts $(FLOW_ARGS)
 slice-grt: slice-cts
 	$(STAGE) dir_slice grt $(FLOW_ARGS)
@@ -98,6 +97,21 @@ slice-route: slice-grt
 slice-finish: slice-route
 	$(STAGE) dir_slice finish $(FLOW_ARGS)
 slice: slice-finish
+slice-views: slice-finish
+	$(STAGE) dir_slice views $(FLOW_ARGS)
+
+# ---- hand-off views ------------------------------------------------
+
+HANDOFF := build/handoff
+
+handoff: bank-views slice-views
+	for level in dir_bank dir_slice; do \
+	  out=$(HANDOFF)/$$level; results=build/flow/results/asap7/$$level/base; \
+	  mkdir -p $$out; \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$out/; \
+	  cp $$results/views/$$level.lef $$results/views/$${level}_*.lib $$out/; \
+	  cp flow/constraints/$$level.func.sdc flow/constraints/$$level.shift.sdc $$out/; \
+	done
 
 # ---- own checks ----
 
@@ -153,7 +167,7 @@ check-exceptions:
 # misses are what it is run for; a failing flow step or own check does.
 signoff:
 	$(MAKE) bank
-	$(MAKE) slice BANK_VIEWS=views
+	$(MAKE) slice
 	signoff run signoff/dir_bank.toml || true
 	signoff run signoff/dir_slice.toml || true
 	$(MAKE) -k four-state scan-shift own-checks
@@ -178,7 +192,7 @@ ci:
 	signoff run signoff/dir_bank.toml --early $(BANK_OUT)/3_3_place_gp.odb
 	$(MAKE) slice-synth
 	EXCEPTIONS_LEVEL=dir_bank EXCEPTIONS_ODB=$(BANK_OUT)/3_place.odb openroad -no_init -exit scripts/check_exceptions.tcl
-	signoff run signoff/dir_slice.toml --early $(SLICE_OUT)/1_2_yosys.v
+	signoff run signoff/dir_slice.toml --early $(SLICE_OUT)/1_2_yosys.v -D bank_model=abstract
 
 clean:
 	rm -rf build/flow build/tb build/signoff

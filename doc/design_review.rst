@@ -315,9 +315,14 @@ the testbench's run list.
        mid-length leave only M6 there (374 tracks for 789 wires). The top's
        global route does not converge.
      - high
-     - Open. With the register files at the spine's ends (run 20) the
-       overflow moved to the north spine and over bank 2, so the two spines
-       together do not carry the top's east-west wires at mid-length. It
-       needs fewer such wires (a smaller result side, or results consumed
-       under each bank) or more spine height within the 5:1 outline.
-     - flow runs 19 and 20 (global route)
+     - Open. The two spines together carry about 1,650 tracks at
+       mid-length against about 2,500 wires (run 21), so the top needs an
+       east-west layer over the banks. Each bank keeps its own M6 wiring up
+       to the top of its macro row, and the top routes on M6 over each
+       bank's north band between the bank's supply straps (run 23). The
+       register files stand at the south spine's ends. A bank without any
+       M6 did not route (run 22), and with M6 over 65 um of each bank the
+       top's route still did not converge, so more spine height is needed
+       as well.
+     - flow runs 19 to 24 (global route); the bank's abstract step checks
+       the line

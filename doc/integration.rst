@@ -16,7 +16,10 @@ link layer (south). The ring ports (``ring_``) are on the north edge, the
 link ports (``link_``) on the south edge, and ``clk``, ``rst_n``,
 ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` on the west edge.
 The slice uses routing layers up to M7 and leaves M8 and above to the chip.
-Its supply pins are M7 straps.
+Its supply pins are M7 straps. Inside the slice, each bank's own signals
+use M6 only up to the top of its macro row, and the top's wires run on M6
+over the bank's north band. A change to a bank, such as an ECO, must
+keep its M6 wiring below that line, which the bank's abstract step checks.
 
 2. Clock and reset
 ==================
@@ -64,6 +67,7 @@ synchronizer, so the reset pin controls every flop directly during test.
 =================
 
 The views handed over for each revision are the GDS, the LEF abstract, the
-Liberty timing models at the slow and fast corners, the Verilog netlist, the
-SPEF at each corner and the SDC of each mode. ``make handoff`` builds them
+Liberty timing models at the slow, typical and fast corners (each written
+in a session of its own), the Verilog netlist, the flow's SPEF of the final
+database and the SDC of each mode. ``make handoff`` collects them
 into ``build/handoff``.

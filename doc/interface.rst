@@ -83,8 +83,10 @@ The slice ports are listed below by edge. ``N`` is the number of scan chains
    ``link_ack1_credit``    out    1      south  ack buffer credit, port 1
    ======================  =====  =====  =====  ==========================================
 
-Every input is registered at its pin and every output comes from a register
-at its pin. The ``ring_req`` flits pass the bank and set hash, and the
+Every functional input is registered at its pin and every functional output
+comes from a register at its pin. The scan ports shift at 10 ns, and the
+first and last flop of each chain stand where the chain's stripe places them.
+The ``ring_req`` flits pass the bank and set hash, and the
 ``link_ack`` flits the test of the acking agent's population, on their way
 into those registers, within the input budget. ``scan_en`` and ``test_mode`` must be 0 in mission mode, and
 ``scan_in`` is then ignored.
@@ -363,8 +365,9 @@ transaction's completion later writes its final entry as usual.
 The partition ``dir_bank`` is placed four times (``u_bank0`` to
 ``u_bank3``). Its request, grant and configuration ports (prefixes ``req_``
 and ``cfg_``), clock, reset and scan are on its north edge, and its result
-port (prefix ``res_``) is on its south edge. Every input is registered within
-10 um of its pin and every output comes from a register. The bank ports are
+port (prefix ``res_``) is on its south edge. Every functional input is
+registered within 10 um of its pin and every output comes from a register.
+The scan ports are left to the chains, as at the slice's pins. The bank ports are
 listed below. ``rst_n`` here is the synchronized reset, sampled on the clock.
 
 .. table:: Bank ports, north edge

@@ -705,18 +705,25 @@ wires to the banks instead. A
 south spine of about 30 um carries results back. The tracker pool, the
 conflict queue, dispatch, the ack counter, the expected-count unit, the
 snoop generator and the south spine registers are fenced into it at
-mid-length, about 280 um wide, around both register files (28 um tall, R0
-and MY), with the link pins below. Left free, the conflict queue's head
-logic drifted to the far west end of the north spine and its release path
-crossed the slice three times. Banks 2 and 3 are placed MY.
+mid-length, with the link pins below. The two register files (28 um tall)
+stand at the two ends of the south spine, pins facing the middle. Left
+free, the conflict queue's head logic drifted to the far west end of the
+north spine and its release path crossed the slice three times. Banks 2
+and 3 are placed MY.
 
-Top routing over a bank can only use M7, which runs north to south, so all
-east-west traffic runs in the spines, and north-south traffic between the
-spines uses M7 over banks 1 and 2 and the gap between them. ``clk``,
-``rst_n`` and the scan ports take the west edge, the ring ports the north
-edge and the link ports the south edge, each within the span of the fence
-that holds the logic behind them, so that every port register stands at its
-pin.
+A bank routes its signals on M2 to M6 up to the top of its macro row and
+keep-out, and on M2 to M5 over its north band, where its M6 carries only
+its supply straps (0.288 um wide, two in every 5.4 um). The top routes east
+to west on M6 over the north band of each bank (about 21 um) between those
+straps, and north to south on M7. The spines alone cannot carry the top's
+east-west wires: at mid-length about 2,500 of them cross a column against
+about 1,650 tracks in the two spines (review finding DR-38). The register files
+stood first back to back at mid-length, across the south spine's full
+height, and left only M6 there for 789 wires against 374 tracks. ``clk``, ``rst_n`` and the
+scan ports take the west edge from a quarter of its height up, above the
+west register file, the ring ports the north edge and the link ports the
+south edge, each within the span of the fence that holds the logic behind
+them, so that every port register stands at its pin.
 
 11.2 Bank
 ---------
@@ -762,7 +769,9 @@ spines' wiring, so its utilization is low, about 10%.
 ==============
 
 Each bank has M1 rails, M5 and M6 straps with its supply pins on M6, and
-macro grids on M5 over the SRAMs' M4 rails. The top adds M7 straps that join
+macro grids on M5 over the SRAMs' M4 rails. Over the north band the bank's
+abstract keeps no obstruction on M6, since only the supply pins stand
+there. The top adds M7 straps that join
 the bank pins and form the slice's supply pins. The static drop budget of
 3% per rail is shared out as 1.5% inside each bank and 1.5% in the top,
 since the drops of the two levels add. Each SRAM is counted at 2.5 mW.
@@ -782,9 +791,17 @@ delays, and the trunk above is not drawn as such. Each bank's clock pin
 then joins the free clock net, driven within 120 um of the pin, whose
 arrival plus the bank's insertion delay (the mean of its view's minimum
 and maximum clock tree paths, 309 ps at SS) comes nearest to the top
-registers' mean arrival. In run 18, banks 0 to 2 met it within 20 ps when
-the nets were chosen, and bank 3 came out 120 ps late, since no net near it
-arrives early enough.
+registers' mean arrival. Where no such net comes within 40 ps, the bank
+gets a tap of its own: a chain of BUFx12 buffers, one every 60 um, from the
+latest net in its spine from which the chain can still be on time, with
+further buffers by the pin to pad it. The register files are hung the same
+way with no insertion delay. Each SRAM in a bank takes a copy of its
+nearest leaf buffer, placed at its clock pin, and a leaf net whose flops
+span more than 25 um is split at its widest gap.
+
+Bank 3, at the east end, is the far end of every chain from the clock pin,
+and a chain of 0.35 ps/um and 25 ps a stage from the earliest net in the
+north spine reaches it about 150 ps later than its target.
 
 14. Budgets
 ===========
@@ -844,7 +861,7 @@ The other limits are listed below.
    SLVT cells                         at most 25% of the cells at each level
    Bank utilization                   52% of the bank's core
    Channels between banks             at most 12 um
-   Routing layers                     banks to M6, top to M7
+   Routing layers                     banks to M6 (M5 over the north band), top to M7
    Static IR drop                     1.5% in each bank and 1.5% in the top, 3% in all
    SRAM power for IR analysis         2.5 mW per macro
    Acks                               at most 256 a tracker, two a cycle

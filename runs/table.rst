@@ -194,10 +194,37 @@ core.
      - 10,055 gcells
      - --
      - register files at the south spine's ends (variant ``ends``), overflow moved north
+   * - 21
+     - dir_slice
+     - global route (trial)
+     - --
+     - --
+     - --
+     - 454 gcells
+     - --
+     - run 20's database, bank abstract open on M6, 25th extra iteration
+   * - 22
+     - dir_bank
+     - global route (stopped)
+     - --
+     - --
+     - --
+     - 1,320 gcells
+     - --
+     - signals on M2 to M5 only, south band over capacity
+   * - 23
+     - dir_bank
+     - global route
+     - +1.7
+     - 0
+     - +4.7
+     - 0
+     - --
+     - M6 above the macro row left to the top, leaf nets split, 3,227 hold buffers
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
-9 to 20 that of commit 9042cbd. From run 10 on, hold is judged on the
+9 to 24 that of commit 9042cbd. From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.
@@ -213,3 +240,5 @@ The records below explain the runs that decided something.
   restructured, both spines fenced, and the legalizer's displacement read.
 - ``slice_clock_tree.rst``: runs 18 to 20, the slice's clock tree with the
   banks hung by arrival, and its first global routes.
+- ``slice_routing.rst``: runs 21 to 24, the top's east-west capacity, M6
+  shared between the banks and the top, and the bank's clock tree rework.

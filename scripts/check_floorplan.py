@@ -44,6 +44,11 @@ EDGES = {
 }
 
 PORT_REGISTER_UM = 10.0
+
+# The scan ports shift at 10 ns and need no register at the pin. The
+# first and last flop of a chain are functional registers, placed by
+# the chain's stripe.
+TEST_PORTS = re.compile(r"^scan_(in|out)\[")
 PORT_REGISTER_DEPTH = 2
 BROADCAST = 4
 
@@ -286,6 +291,8 @@ def check_port_registers(block, misses):
     reached = {}
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND") or not list(term.getBPins()):
+            continue
+        if TEST_PORTS.match(term.getName()):
             continue
         registers = port_registers(term)
         if len(registers) <= BROADCAST:

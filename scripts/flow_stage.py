@@ -16,6 +16,7 @@ import argparse
 import hashlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -24,6 +25,10 @@ ROOT = Path(__file__).resolve().parent.parent
 WORK = ROOT / "build" / "flow"
 
 # ---- stages --------------------------------------------------------
+
+# The abstract's obstructions above the signal layers are dropped once
+# it is written.
+ABSTRACT_LAYERS = ROOT / "flow" / "scripts" / "abstract_layers.tcl"
 
 # Each stage names the do- targets it runs, in order, and the result it
 # leaves. Placement is split after global placement, which is as far as
@@ -37,14 +42,17 @@ STAGES = {
     "place":        (["do-3_4_place_resized", "do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
     "abstract":     ([["do-generate_abstract", "CORNERS=slow"],
                       ["do-generate_abstract", "CORNERS=typical"],
-                      ["do-generate_abstract", "CORNERS=fast"]], "{design}_fast.lib"),
+                      ["do-generate_abstract", "CORNERS=fast"],
+                      ["run", f"RUN_SCRIPT={ABSTRACT_LAYERS}", "RUN_LOG_NAME_STEM=abstract_layers"]], "{design}_fast.lib"),
     "cts":          (["do-cts"], "4_cts.odb"),
     "grt":          (["do-5_1_grt"], "5_1_grt.odb"),
     "route":        (["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
     "finish":       (["do-finish", "do-gds"], "6_final.gds"),
     "views":        ([["do-generate_abstract", "CORNERS=slow", "ABSTRACT_SOURCE=6_final"],
                       ["do-generate_abstract", "CORNERS=typical", "ABSTRACT_SOURCE=6_final"],
-                      ["do-generate_abstract", "CORNERS=fast", "ABSTRACT_SOURCE=6_final"]], "{design}_fast.lib"),
+                      ["do-generate_abstract", "CORNERS=fast", "ABSTRACT_SOURCE=6_final"],
+                      ["run", f"RUN_SCRIPT={ABSTRACT_LAYERS}", "RUN_LOG_NAME_STEM=abstract_layers",
+                       "ABSTRACT_SOURCE=6_final"]], "{design}_fast.lib"),
 }
 ORDER = list(STAGES)
 
@@ -54,11 +62,18 @@ AFTER = {"abstract": "place", "cts": "place"}
 # The bank's abstract is written from its placement, which is as far as
 # continuous integration takes it, and its views from the routed bank.
 
-# Views of other levels that a level reads, from synthesis on.
+# The bank's models as the slice reads them: its abstract from the placed
+# bank through placement, and its views from the routed bank from the
+# clock tree on, as the slice's config.mk chooses them too.
+MODEL_STAGES = ("abstract", "views")
+MODEL_FILES = ["{design}.lef", "{design}_slow.lib", "{design}_typical.lib", "{design}_fast.lib"]
+
+
 def level_inputs(level, stage, settings):
     if level != "dir_slice":
         return []
-    bank = WORK / "results" / "asap7" / "dir_bank" / settings.get("BANK_VARIANT", "base")
+    model = "abstract" if ORDER.index(stage) <= ORDER.index("place") else "views"
+    bank = WORK / "results" / "asap7" / "dir_bank" / settings.get("BANK_VARIANT", "base") / model
     return [bank / "dir_bank.lef", bank / "dir_bank_slow.lib", bank / "dir_bank_fast.lib"]
 
 
@@ -68,8 +83,19 @@ def digest_files(paths, stage):
         if not path.is_file():
             sys.exit(f"flow_stage: input {path} is missing")
         hasher.update(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path).encode())
-        hasher.update(settings_text(path, stage).encode() if path.suffix == ".mk" else path.read_bytes())
+        if path.suffix == ".mk":
+            hasher.update(settings_text(path, stage).encode())
+        elif path.suffix == ".lef" and ORDER.index(stage) < ORDER.index("grt"):
+            hasher.update(footprint(path).encode())
+        else:
+            hasher.update(path.read_bytes())
     return hasher.hexdigest()
+
+
+# A macro's obstructions matter to routing alone, so the stages before it
+# read the abstract without them.
+def footprint(path):
+    return re.sub(r"\n  OBS\n.*?\n  END\n", "\n", path.read_text(), flags=re.S)
 
 
 def files_under(folder, patterns):
@@ -85,8 +111,9 @@ BANK_SOURCES = ["dir_pkg.sv", "dir_bank*.sv", "clock_gate.sv", "sram_1rw_256x64.
 # Sections of a level's settings that only the stages from the one named
 # on are affected by, with the hook scripts that they name. They stay out
 # of the earlier stages' digests, so that work on them does not send a
-# level back to synthesis.
-SECTION_FIRST = {"floorplan": "floorplan", "placement": "global_place",
+# level back to synthesis. The routing layers count from the floorplan,
+# which records them for placement and routing.
+SECTION_FIRST = {"floorplan": "floorplan", "placement": "global_place", "routing": "floorplan",
                  "detailed placement": "place", "clock tree": "cts", "global route": "grt",
                  "detailed route": "route", "finish": "finish"}
 LATE_STAGES = ["cts", "grt", "route", "finish", "views"]
@@ -127,7 +154,10 @@ def stage_inputs(level, stage):
         return config + constraints + files_under("rtl", BANK_SOURCES)
     if stage == "synth":
         return config + constraints + files_under("rtl", ["*.sv"])
-    return config + constraints + level_scripts(config[0], stage)
+    scripts = level_scripts(config[0], stage)
+    if stage in ("abstract", "views"):
+        scripts.append(ABSTRACT_LAYERS)
+    return config + constraints + scripts
 
 
 def main():
@@ -200,6 +230,14 @@ def main():
         subprocess.run(command, cwd=os.environ["FLOW_HOME"], check=True)
     if not (results / result).exists():
         sys.exit(f"flow_stage: {args.level} {args.stage} left no {result}")
+
+    # The abstract and the views are written to one set of names, so each
+    # keeps a copy of its own that the level above reads.
+    if args.stage in MODEL_STAGES:
+        kept = results / args.stage
+        kept.mkdir(exist_ok=True)
+        for name in MODEL_FILES:
+            shutil.copy2(results / name.format(design=args.level), kept)
     stamp.write_text(digest + "\n")
 
 

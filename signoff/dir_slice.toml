@@ -5,6 +5,11 @@
 include = "signoff/dir_slice.limits.toml"
 design  = "designs/dir_slice.json"
 
+# The bank's views from the routed bank. Continuous integration, which
+# places the bank only, reads its abstract (-D bank_model=abstract).
+[vars]
+bank_model = "views"
+
 # ---- built files ---------------------------------------------------
 
 [files]
@@ -47,9 +52,9 @@ load_ff   = 5.0
 
 [[macro]]
 name = "dir_bank"
-lef  = "build/flow/results/asap7/dir_bank/base/dir_bank.lef"
+lef  = "build/flow/results/asap7/dir_bank/base/$bank_model/dir_bank.lef"
 gds  = "build/flow/results/asap7/dir_bank/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/dir_bank/base/dir_bank_slow.lib", typical = "build/flow/results/asap7/dir_bank/base/dir_bank_typical.lib", fast = "build/flow/results/asap7/dir_bank/base/dir_bank_fast.lib" }
+lib  = { slow = "build/flow/results/asap7/dir_bank/base/$bank_model/dir_bank_slow.lib", typical = "build/flow/results/asap7/dir_bank/base/$bank_model/dir_bank_typical.lib", fast = "build/flow/results/asap7/dir_bank/base/$bank_model/dir_bank_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

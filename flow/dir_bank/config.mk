@@ -109,6 +109,10 @@ export PLACE_DENSITY                 = 0.45
 export BANK_PIN_TRACKS               = 3
 export PORT_REACH_UM                 = 8
 
+# The scan ports are left out, as in the slice: the first and last flop
+# of a chain are functional registers, and their place is the chain's.
+export PORT_REACH_PORTS              = req_ res_ cfg_ rst_n
+
 # improve_placement moves fenced cells out of their regions (DPL-0008 on
 # the busy table), so the detailed placer only legalizes.
 export ENABLE_DPO                    = 0
@@ -136,5 +140,17 @@ export ABSTRACT_SOURCE ?= 3_place
 
 # ---- routing -------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# M6 over the bank's north band, above the macro row and its keep-out,
+# is left to the top's east-west wires between the bank's supply straps.
+# The spines alone had to carry about 2,500 such wires at mid-length
+# against 1,650 tracks. The bank keeps M6 below that line: without M6 the
+# busy table and the result pins ran 1,300 gcells over capacity, and with
+# M6 only below the macro row 100 gcells over the macros stayed over.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export TOP_SHARED_LAYER     = M6
+
+# ---- global route --------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_route_layers.tcl
+

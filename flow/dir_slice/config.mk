@@ -13,9 +13,15 @@ export DESIGN_NAME  = dir_slice
 
 # ---- macros ---------------------------------------------------------
 
-# The bank is a hardened macro here, read from its own run's abstract.
+# The bank is a hardened macro here. Synthesis and placement read the
+# abstract of the placed bank, and the clock tree onward the views of the
+# routed bank, whose insertion delay the tree needs.
 export BANK_VARIANT    ?= base
-export BANK_RESULTS     = $(WORK_HOME)/results/asap7/dir_bank/$(BANK_VARIANT)
+BANK_MODEL              = abstract
+ifneq ($(filter do-4% do-5% do-6% do-cts do-finish do-gds,$(MAKECMDGOALS)),)
+BANK_MODEL              = views
+endif
+export BANK_RESULTS     = $(WORK_HOME)/results/asap7/dir_bank/$(BANK_VARIANT)/$(BANK_MODEL)
 export MACRO_DIR        = $(FLOW_HOME)/platforms/asap7
 export ADDITIONAL_LEFS  = $(MACRO_DIR)/lef/fakeregfile_64x64.lef $(BANK_RESULTS)/dir_bank.lef
 export ADDITIONAL_LIBS  = $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib $(BANK_RESULTS)/dir_bank_slow.lib
@@ -71,6 +77,11 @@ export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
+# The register files stand at the two ends of the south spine. At
+# mid-length, standing across its full height, they left only M6 there
+# for the east-west wires (789 wires against 374 tracks).
+export SLICE_REGFILE_SITE  = ends
+
 # The request side is fenced into the north spine at mid-length.
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/slice_regions.tcl
 export SLICE_FENCE_DENSITY  = 0.5
@@ -80,6 +91,9 @@ export SLICE_FENCE_DENSITY  = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_STRIPE_UM                = 8
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/slice_pins.tcl
+# The west pins start a quarter of the height up, above the west
+# register file.
+export SLICE_WEST_PIN_LOW            = 0.25
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/port_reach.tcl
 export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/legal_repair.tcl
 export PLACE_DENSITY                 = 0.55
@@ -135,14 +149,15 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                                 -buf_list {$(CTS_BUF_LIST)}
 
+# The banks are hung on the tree by arrival, with a tap of their own
+# where no net within reach is early enough. The register files are hung
+# likewise, since at the spine's ends their nearest leaves are late.
+export MACRO_TAPS_TCL         = $(FLOW_SCRIPTS)/slice_clock_taps.tcl
+export CLOCK_BY_ARRIVAL       = fakeregfile_64x64
+
 # Hold is repaired with a margin for the flat timing across the banks.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
-
-# ---- global route --------------------------------------------------
-
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/slice_route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_route_layers_end.tcl
 
 # ---- routing -------------------------------------------------------
 

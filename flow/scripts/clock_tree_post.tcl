@@ -78,6 +78,147 @@ proc clock_nets {block} {
   return $nets
 }
 
+# ---- long leaf nets ------------------------------------------------
+
+# A write-queue entry's flops stand on both sides of the bank's macro row,
+# and some leaf nets of its gated branch ran 50 to 70 um, far over the
+# 60 ps clock slew limit. A leaf net whose sinks span more than 25 um is
+# cut at its widest gap of at least 8 um, and the far group gets a copy
+# of the leaf buffer on the same parent net. Each leaf buffer then moves
+# toward the median of its sinks, by at most 30 um so that its parent
+# wire stays short, and each copy to its group's median. A leaf net that a clock gate drives is left alone,
+# since the gate is an ICGx1.
+proc leaf_sinks {net driver} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return {}
+    }
+    if {![$master isSequential] && ![string match clkload* [$inst getName]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set span_limit [expr {25 * $dbu}]
+set gap_limit  [expr {8 * $dbu}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne "" && [is_buffer [$driver getInst]] && [llength [leaf_sinks $net $driver]] > 1} {
+    lappend leaf_nets $net
+  }
+}
+
+set split 0
+foreach net $leaf_nets {
+  set driver [net_driver $net]
+  set sinks  [leaf_sinks $net $driver]
+  set widest 0
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $sinks]
+    if {[lindex $sorted end $axis] - [lindex $sorted 0 $axis] <= $span_limit} {
+      continue
+    }
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut [list $axis [lrange $sorted 0 $i-1] [lrange $sorted $i end]]
+      }
+    }
+  }
+  if {$widest < $gap_limit} {
+    continue
+  }
+  lassign $cut axis low high
+  set position [lindex [$driver getAvgXY] $axis]
+  set far [expr {abs([lindex $low 0 $axis] - $position) > abs([lindex $high end $axis] - $position) ? $low : $high}]
+  set inst [$driver getInst]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
+  set wire [odb::dbNet_create $block "[$net getName]_far"]
+  $wire setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $iterm connect [input_net $inst]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $wire
+    }
+  }
+  lassign [$inst getLocation] lx ly
+  $copy setLocation $lx $ly
+  $copy setPlacementStatus PLACED
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $wire
+  }
+  lappend leaf_nets $wire
+  incr split
+}
+puts "Leaf nets split: $split"
+
+set reach    [expr {10 * $dbu}]
+set move_cap [expr {30.0 * $dbu}]
+set moved 0
+foreach net $leaf_nets {
+  set driver [net_driver $net]
+  set inst   [$driver getInst]
+  set parent [net_driver [input_net $inst]]
+  if {$parent eq "" || ![is_buffer [$parent getInst]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink [leaf_sinks $net $driver] {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  lassign [$driver getAvgXY] found x y
+  set dx [expr {[median $xs] - $x}]
+  set dy [expr {[median $ys] - $y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  if {$length <= $reach && ![string match *_far [$inst getName]]} {
+    continue
+  }
+  if {$length > $move_cap && ![string match *_far [$inst getName]]} {
+    set dx [expr {round($dx * $move_cap / $length)}]
+    set dy [expr {round($dy * $move_cap / $length)}]
+  }
+  lassign [$inst getLocation] lx ly
+  $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "Leaf buffers moved: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # ---- insertion delay of a hardened block ---------------------------
 
 # A hardened block's slow view gives its own tree's delay from its clock
@@ -126,57 +267,76 @@ proc mean_register_arrival {} {
 
 # ---- macro clock pins ----------------------------------------------
 
-# A memory takes the leaf whose driver stands nearest to its clock pin. A
-# hardened block takes, among the ungated nets driven within the reach of
-# its pin, the one whose arrival comes nearest to the mean register
-# arrival less the block's insertion delay, so that its own registers
-# are clocked with the top's.
-set nets [clock_nets $block]
-set reach [expr {120 * $dbu}]
-set registers [mean_register_arrival]
+# On the leaf's own net, two memories 24 um from its driver saw 86 ps of
+# clock slew. Each memory therefore takes a copy of the nearest leaf's
+# buffer on the same parent net, placed at its clock pin, so that it is
+# clocked as the leaf's flops are. A hardened block, and a memory that
+# CLOCK_BY_ARRIVAL names, is hung by arrival in MACRO_TAPS_TCL instead.
+proc leaf_copy {block driver name x y} {
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set inst [$driver getInst]
+  set copy [odb::dbInst_create $block [$inst getMaster] "clkleaf_$name"]
+  set net  [odb::dbNet_create $block "clkleaf_$name"]
+  $net setSigType CLOCK
+  foreach pin [$copy getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+      $pin connect [input_net $inst]
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $copy setLocation [expr {round($x)}] [expr {round($y)}]
+  $copy setPlacementStatus PLACED
+  return $net
+}
+
+set nets       [clock_nets $block]
+set registers  [mean_register_arrival]
+set by_arrival [expr {[info exists ::env(CLOCK_BY_ARRIVAL)] ? $::env(CLOCK_BY_ARRIVAL) : ""}]
+set arrival_macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
-  set inst  [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
+  set inst   [$block findInst $inst_name]
+  set iterm  [$inst findITerm $pin_name]
+  set master [[$inst getMaster] getName]
+  set insertion [insertion_delay $master]
+  if {$insertion ne "" || $master in $by_arrival} {
+    lappend arrival_macros [list $inst_name $pin_name [expr {$insertion eq "" ? 0.0 : $insertion}]]
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
-  set insertion [insertion_delay [[$inst getMaster] getName]]
   set best ""
-  set best_score 0
   foreach candidate $nets {
     lassign $candidate net driver leaf arrival
+    if {!$leaf} {
+      continue
+    }
     lassign [$driver getAvgXY] found dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$insertion eq ""} {
-      if {!$leaf} {
-        continue
-      }
-      set score $distance
-    } else {
-      if {$distance > $reach || $arrival eq "INF"} {
-        continue
-      }
-      set score [expr {abs($arrival + $insertion - $registers)}]
-    }
-    if {$best eq "" || $score < $best_score} {
+    if {$best eq "" || $distance < $best_distance} {
       set best $candidate
-      set best_score $score
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "clock_tree_post: no clock net for $inst_name/$pin_name"
+    error "clock_tree_post: no clock leaf for $inst_name/$pin_name"
   }
-  lassign $best net driver leaf arrival
-  $iterm connect $net
-  lassign [$driver getAvgXY] found dx dy
-  set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-  if {$insertion eq ""} {
-    puts [format "%s/%s on %s, driver %.1f um away" $inst_name $pin_name [$net getName] $distance]
-  } else {
-    puts [format "%s/%s on %s, driver %.1f um away, %.1f ps + %.1f ps insertion against %.1f ps at the registers" \
-      $inst_name $pin_name [$net getName] $distance $arrival $insertion $registers]
-  }
+  lassign $best net driver
+  $iterm connect [leaf_copy $block $driver "${inst_name}_$pin_name" $x $y]
+  puts [format "%s/%s on a copy of the driver of %s, %.1f um away" $inst_name $pin_name [$net getName] [expr {$best_distance / double($dbu)}]]
 }
+if {[llength $arrival_macros] > 0} {
+  source $::env(MACRO_TAPS_TCL)
+}
+detailed_placement
 estimate_parasitics -placement
+
+# ---- arrival at the macro clock pins
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set pin [get_pins "$inst_name/$pin_name"]
+  puts [format "%s/%s clock arrival %.1f ps" $inst_name $pin_name [get_property $pin arrival_max_rise]]
+}
 
 # ---- repair --------------------------------------------------------
 

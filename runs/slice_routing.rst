@@ -1,0 +1,116 @@
+=====================================
+Slice Routing Capacity
+=====================================
+
+Runs 19 and 20 showed that the slice's two spines do not carry the top's
+east-west wires at mid-length (review finding DR-38). The runs below find
+where the missing capacity is, and give the top M6 over the banks.
+
+1. Demand at mid-length, run 21
+===============================
+
+Run 21 is a global route of the run 20 database (register files at the
+south spine's ends) outside the flow, in a session of its own. Counted on
+its guides before any rip-up, about 2,560 nets cross the column at
+x = 443 um in the two spines (1,282 north, 1,280 south), against about 715
+and 941 tracks after the router's derating. The 48,000 cells of the top
+cannot be placed in the two spines so that fewer of them cross the middle,
+so the spines need more east-west layers, not a better placement.
+
+Over a bank the top had only M7, which runs north to south. The bank's
+abstract obstructed M1 to M6, M6 because the bank's supply straps are
+there, although only a sixth of its M6 tracks carried the bank's own
+signals. With the bank's master swapped for a copy of its abstract that
+obstructs M1 to M5 only, the router's M6 resources rose from 1,068,193 to
+1,831,798 and its M7 resources over the banks came back without the M8
+named in the layer range (runs 19 and 20 needed that). The global route
+then went as follows.
+
+.. table:: Gcells over capacity, run 20's placement, M6 open over the banks
+
+   =====================  ===============================  =============================
+   Extra iteration        Register files at mid-length     Register files at the ends
+   =====================  ===============================  =============================
+   5                      2,743                            2,060
+   10                     2,403                            1,227
+   15                     2,931                            761
+   20                     2,543                            962
+   25                     9,939                            454
+   =====================  ===============================  =============================
+
+With the register files at mid-length, the router never got past the 374
+tracks over them. With them at the ends it came close, and the rest stood
+in the north spine at x = 425 to 475 um, over bank 2, where the overflowing
+gcells summed to 765 wires against 649 tracks in one column. The ends
+arrangement is kept (``SLICE_REGFILE_SITE = ends``).
+
+2. The bank without M6, run 22
+==============================
+
+Run 22 routed the bank's signals on M2 to M5 only, to leave all of M6 to
+the top. The global router first took M5 over the SRAMs as blocked, since
+M5 was then the top layer and the SRAMs obstruct M4 below it, and the read
+data channels ran 8,700 gcells over capacity, nearly all vertical. With
+M6 named at zero capacity to open M5 again, the route stalled at about
+1,320 gcells over capacity after 25 extra iterations, almost all
+horizontal, in the south band around the busy table and the result pins
+(x = 80 to 100 um, y = 0 to 40 um). The routed bank of run 12 had used M6
+there: 22,000 of its 32,500 um of M6 wire lay below y = 40 um. The run
+was stopped at global route.
+
+3. M6 shared above the macro row, run 23
+=========================================
+
+The bank now keeps M6 for its signals up to the top of its macro row and
+keep-out (y < 82.98 um), and its global route adds an obstruction on M6
+above that line for its own routing (``bank_route_layers.tcl``). The
+abstract's M6 obstruction is cut back to the same line
+(``abstract_layers.tcl``), which first checks that no signal wire or pin
+of the bank crosses it, and failed as it should on the routed bank of run
+12, with 702 M6 shapes above the line. The top then has M6 over the north
+band of each bank, about 21 um.
+
+The line was first drawn at the bottom of the macro row (38.98 um), which
+would have left the top 65 um of each bank. The bank's global route then
+stalled at about 110 gcells over capacity after two rounds of extra
+iterations, 65 of them with no horizontal capacity at all over the west
+macros, where the bank's own wires cross the SRAMs on M6. With the line at
+the top of the macro row the route converged::
+
+    M6              251021         50874           20.27%             0 /  0 /  0
+    Total          1840957        668476           36.31%             0 /  0 /  0
+
+On the top's side, run 20's placement with the line at the bottom of the
+macro row ran much as with M6 open over the whole bank (2,149, 1,265, 856,
+1,125 and 404 gcells over after 5 to 25 extra iterations), and also with
+the M6 and M7 derating cut from 25% to 10% (1,056, 517, 279, 437, 341).
+Neither cleared in 30 iterations. The column at x = 450 um is crossed by
+1,748 nets of run 20's placement counted by their pins alone, 646 of them
+driven by unnamed gates and repair buffers, against about 1,910 tracks
+with the top's M6 over 65 um of each bank.
+
+4. The bank's clock tree, run 23
+================================
+
+Run 23 also reworks the bank's clock tree after the tree builder
+(``clock_tree_post.tcl``). The write queue's clock slew of run 13 (207.6 ps
+routed, against 60 ps) came from leaf nets whose flops stand on both sides
+of the macro row, 50 to 70 um long. A leaf net whose flops span more than
+25 um is now split at its widest gap, the far group taking a copy of the
+leaf buffer on the same parent net, and each leaf buffer moves toward the
+median of its flops by at most 30 um. Each SRAM takes a copy of its nearest
+leaf buffer at its clock pin: on the leaf's own net, two SRAMs 24 um from
+the driver saw 86 ps. Measured on the clock-tree database with placement
+parasitics at the slow corner:
+
+.. table:: Bank clock slew after the tree, slow corner, placement parasitics
+
+   =============================  ==========  ==============  ============
+   Tree                           Worst (ps)  Pins over 60    SRAM pins
+   =============================  ==========  ==============  ============
+   leaf split only                84.4        7               34 to 86
+   leaf split and SRAM copies     50.0        0               27 to 30
+   =============================  ==========  ==============  ============
+
+The tree left 3,227 hold buffers, and the global route's repair +1.7 ps of
+setup and +4.7 ps of hold at the fast corner.
