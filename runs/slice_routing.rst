@@ -114,3 +114,42 @@ parasitics at the slow corner:
 
 The tree left 3,227 hold buffers, and the global route's repair +1.7 ps of
 setup and +4.7 ps of hold at the fast corner.
+
+5. The slice on the new abstract, run 24
+========================================
+
+Run 24 placed the slice again with the register files at the spine's ends
+and the bank's new abstract (placed at +1.3 ps after legalization, final
+legalization moving 4 um in all). Its clock tree was built on the bank's
+clock-tree-stage views, in a session of its own ahead of the routed bank's,
+with the banks and register files hung by arrival
+(``slice_clock_taps.tcl``)::
+
+    u_bank0/clk on a tap of 1 + 11 buffers from net20643, 4.2 um, 401.1 ps estimated against 706.9 ps at the registers less 311.2 ps
+    u_bank3/clk on a tap of 10 + 0 buffers from net20643, 590.0 um, 556.1 ps estimated against 706.9 ps at the registers less 311.2 ps
+    [INFO RSZ-0032] Inserted 2140 hold buffers.
+
+.. table:: Clock arrival at the macro pins, slow corner, placement parasitics
+
+   ===========================  ===========  ==========
+   Pin                          Target (ps)  Arrival (ps)
+   ===========================  ===========  ==========
+   ``u_bank0/clk``              396          407
+   ``u_bank1/clk``              396          381
+   ``u_bank2/clk``              396          392
+   ``u_bank3/clk``              396          545
+   conflict queue, both clocks  707          953
+   payload, both clocks         707          708
+   ===========================  ===========  ==========
+
+Setup repair ended at +0.3 ps, and hold needed 2,140 buffers against 7,290
+in run 18. Bank 3 stands at the far end of every chain from the west pin,
+and even the earliest net in the north spine reaches it 149 ps after its
+target. The conflict queue's register file was hung on a leaf copy 120 um
+away and came out 246 ps late; the reach for register files is now 30 um,
+beyond which they take a tap as the banks do.
+
+With M6 open over the north band of each bank only (about 21 um), the
+global route of this database went 2,821, 1,705, 1,347, 1,845 and 625
+gcells over capacity after 5 to 25 extra iterations, did not clear in 30,
+and was stopped in its second round. Detailed routing did not start.

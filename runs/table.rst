@@ -221,6 +221,15 @@ core.
      - 0
      - --
      - M6 above the macro row left to the top, leaf nets split, 3,227 hold buffers
+   * - 24
+     - dir_slice
+     - global route (stopped)
+     - +0.3
+     - 0
+     - +10.0
+     - 625 gcells
+     - --
+     - register files at the ends, banks on taps, 2,140 hold buffers, M6 over the banks' north band
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs

@@ -159,6 +159,11 @@ export CLOCK_BY_ARRIVAL       = fakeregfile_64x64
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# ---- global route --------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_end.tcl
+
 # ---- routing -------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------
+# route_layers.tcl   top routing layer open over the banks
+# ------------------------------------------------------------------
+
+# With MAX_ROUTING_LAYER as its top layer, the global router takes that
+# layer over a macro as blocked wherever the macro obstructs the layer
+# below it, and M7 over the banks was lost where they obstruct M6 (runs
+# 19 and 24). The layer above is therefore named too, with no capacity,
+# so that no guide uses it, and the layers go back once the guides are
+# written (route_layers_end.tcl).
+set tech  [[ord::get_db] getTech]
+set level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set ::route_layer_above [[$tech findRoutingLayer [expr {$level + 1}]] getName]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::route_layer_above
+set_routing_layers -clock  $::env(MIN_ROUTING_LAYER)-$::route_layer_above
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::route_layer_above 1.0

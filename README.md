@@ -31,7 +31,7 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 | Slice outline | 5:1 | 780.19 x 156.06 um die, 5.00:1 | run 17 |
 | Channels between banks | at most 12 um | 10 um | run 17 |
 | SLVT share | at most 25% | bank 0.6% after the clock tree, top 0.1% placed | runs 10 and 17 |
-| Routing layers | bank M6, top M7 | bank routed to M6; top not routed (global route overflows in the spines at mid-length) | runs 12, 19 and 20 |
+| Routing layers | bank M6, top M7 | bank: M6 up to its macro row, global route without overflow; top not routed (global route overflows at mid-length) | runs 23 and 24 |
 | Port-register skew | at most 55.6 ps | not met: bank 71.5 ps | run 13 |
 | Placed cells | about 122,000 (4 x 26,000 + 18,000) | 4 x 25,267 + 48,265 = 149,333 (taps aside) | runs 9 and 17 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | sign-off coverage, commit 9042cbd |
@@ -42,26 +42,34 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 
 ## Status
 
-Nothing is signed off. The bank has been taken to GDS and through a full
-sign-off run (run 13, SIGNOFF OPEN), which passes DRC, LVS, equivalence, IR
+Nothing is signed off. The bank was taken to GDS and through a full
+sign-off run (run 13, SIGNOFF OPEN), which passed DRC, LVS, equivalence, IR
 drop, crossings, the gate-level simulation and the bench, coverage and
-mutants, and misses setup by 59.1 ps, hold by 2.3 ps, port-register skew,
+mutants, and missed setup by 59.1 ps, hold by 2.3 ps, port-register skew,
 clock slew behind the write-queue clock gates, data slew on 30 pins, and an
 unread `test_mode` input. Each miss stands in `signoff/pending` with its
-figure, and `runs/signoff.csv` holds the run's recorded figures. The slice
-top is placed at +2.7 ps after legalization with every ring and link port
-register at its pin (run 17, `runs/slice_placement.rst`), and its clock
-tree is built with each bank's clock pin hung on the tree by arrival, so
-that the bank's own 309 ps of insertion delay lines its registers up with
-the top's (run 18, +1.7 ps setup, -24.3 ps hold before routing, 7,290 hold
-buffers). The slice is not routed. Its global route overflows in the south
-spine at mid-length, where about 1,100 east-west wires of the result side
-meet 941 tracks, and 789 meet 374 over the two register files, which cut
-the spine's full height (run 19, `runs/slice_clock_tree.rst`). With the register files moved to
-the spine's ends, the overflow moved to the north spine (run 20): the two
-spines together do not carry the top's east-west wires at mid-length
-(review finding DR-38). The slice's detailed routing, GDS, sign-off, flat
-timing and the IR split between the levels have therefore not run.
+figure, and `runs/signoff.csv` holds the run's recorded figures.
+
+The slice's global route overflows at mid-length, where about 2,500
+east-west wires of the top cross a column against about 1,650 tracks in
+the two spines (runs 19 to 21, review finding DR-38). The bank's abstract
+had closed M6 over the whole bank, although only the bank's supply straps
+and a sixth of its signal tracks were there. The bank now keeps its own M6
+wiring up to the top of its macro row and leaves M6 over its north band to
+the top (run 23, `runs/slice_routing.rst`); with M6 over the upper 65 um of
+each bank the top's route still did not converge, and without any M6 the
+bank itself did not route (run 22). The register files stand at the south
+spine's ends. The next step is more spine height, from a wider and
+shorter bank at the same area, judged at the slice's global route. The
+slice's detailed routing, GDS, sign-off, flat timing and the IR split
+between the levels have therefore not run.
+
+The bank was placed, clock-tree built and globally routed again with the
+new layer split and a reworked clock tree (run 23): long leaf nets are split
+and each SRAM takes a copy of its leaf buffer, which brought the worst
+clock slew at placement to 50 ps, against 207.6 ps routed in run 13. The
+slice's banks and register files are hung on the tree by arrival, with a
+buffer-chain tap where no net within reach is early enough.
 
 The top holds 48,265 placed cells against the plan's 18,000,
 because the queue depths that the specification sets (bank request queues,
@@ -81,14 +89,14 @@ testbench and the scan shift simulation assert the tester rule that the
 multicycle on `scan_en` and `test_mode` rests on. The RTL is frozen at
 commit 9042cbd.
 
-Known weaknesses, besides the misses above: the bank's port-register hook
-still counts its scan ports, so the first and last flops of the bank's
-chains stand at its scan pins, which the slice no longer does (run 17); the
-second legalization that moved run 16's cells 9.9 um on average is not
-explained; bank 3's clock pin is hung about 120 ps late and the top's gated
-flops are clocked about 106 ps after its free ones (run 18); the test-mode
-reset bypass has no hold check, for which the tester rule stands in; and
-the contention case for MC-2 has never been seen failing.
+Known weaknesses, besides the misses above: the second legalization that
+moved run 16's cells 9.9 um on average is not explained; bank 3's clock pin,
+at the far end of every chain from the west pin, is clocked about 150 ps
+after its target; the test-mode reset bypass has no hold check, for which
+the tester rule stands in; the contention case for MC-2 has never been seen
+failing; and two pairs of places in the clock-tree and layer scripts repeat
+each other (the leaf-buffer copy and the macro-row line), left as they are
+so as not to rebuild the routed bank.
 
 ## Layout of the repository
 
@@ -132,6 +140,7 @@ half an hour on 8 threads. The main targets are listed below.
 | `make four-state`, `make bank-scan-shift` | the project's four-state and scan shift simulations |
 | `make own-checks` | SLVT share, outline and channels, IR split, flat timing and the timing exceptions on the final databases |
 | `make signoff` | every level to GDS, the sign-off command on each and the project's own checks (hours, outside CI) |
+| `make handoff` | collects both levels' GDS, netlist, SPEF, LEF, Liberty and SDC into `build/handoff` |
 | `make ci` | what CI runs |
 
 Each flow stage runs again only when the content of its inputs changes
