@@ -156,7 +156,7 @@ def stage_inputs(level, stage):
         return config + constraints + files_under("rtl", ["*.sv"])
     scripts = level_scripts(config[0], stage)
     if stage in ("abstract", "views"):
-        scripts.append(ABSTRACT_LAYERS)
+        scripts += [ABSTRACT_LAYERS, ROOT / "flow" / "scripts" / "macro_row_line.tcl"]
     return config + constraints + scripts
 
 

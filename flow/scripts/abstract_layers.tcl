@@ -25,14 +25,8 @@ set shared $::env(TOP_SHARED_LAYER)
 
 # ---- the line ------------------------------------------------------
 
-set line [$die yMin]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set keep_out [expr {[$inst getHalo] eq "NULL" ? 0 : [[$inst getHalo] yMax]}]
-  set line [expr {max($line, [[$inst getBBox] yMax] + $keep_out)}]
-}
+source $::env(FLOW_SCRIPTS)/macro_row_line.tcl
+set line [macro_row_line $block]
 
 # ---- signal wires across it ----------------------------------------
 

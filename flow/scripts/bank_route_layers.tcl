@@ -9,17 +9,10 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set layer [[ord::get_db] getTech]
-set layer [$layer findLayer $::env(TOP_SHARED_LAYER)]
+set layer [[[ord::get_db] getTech] findLayer $::env(TOP_SHARED_LAYER)]
 
-set line [$die yMin]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set keep_out [expr {[$inst getHalo] eq "NULL" ? 0 : [[$inst getHalo] yMax]}]
-  set line [expr {max($line, [[$inst getBBox] yMax] + $keep_out)}]
-}
+source $::env(FLOW_SCRIPTS)/macro_row_line.tcl
+set line [macro_row_line $block]
 
 odb::dbObstruction_create $block $layer [$die xMin] $line [$die xMax] [$die yMax]
 puts [format "%s obstructed for the bank's signals above %.2f um" $::env(TOP_SHARED_LAYER) [expr {$line / double($dbu)}]]

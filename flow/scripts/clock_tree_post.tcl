@@ -117,6 +117,23 @@ proc input_net {inst} {
   return ""
 }
 
+# A copy of a tree buffer on the same input net, driving a new clock net.
+proc buffer_copy {block inst copy_name net_name x y} {
+  set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+  set net  [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  foreach pin [$copy getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+      $pin connect [input_net $inst]
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $copy setLocation [expr {round($x)}] [expr {round($y)}]
+  $copy setPlacementStatus PLACED
+  return $net
+}
+
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -160,19 +177,8 @@ foreach net $leaf_nets {
   set position [lindex [$driver getAvgXY] $axis]
   set far [expr {abs([lindex $low 0 $axis] - $position) > abs([lindex $high end $axis] - $position) ? $low : $high}]
   set inst [$driver getInst]
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
-  set wire [odb::dbNet_create $block "[$net getName]_far"]
-  $wire setSigType CLOCK
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      $iterm connect [input_net $inst]
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $wire
-    }
-  }
   lassign [$inst getLocation] lx ly
-  $copy setLocation $lx $ly
-  $copy setPlacementStatus PLACED
+  set wire [buffer_copy $block $inst "[$inst getName]_far" "[$net getName]_far" $lx $ly]
   foreach sink $far {
     set iterm [lindex $sink 0]
     $iterm disconnect
@@ -274,20 +280,7 @@ proc mean_register_arrival {} {
 # CLOCK_BY_ARRIVAL names, is hung by arrival in MACRO_TAPS_TCL instead.
 proc leaf_copy {block driver name x y} {
   regsub -all {[^A-Za-z0-9_]} $name _ name
-  set inst [$driver getInst]
-  set copy [odb::dbInst_create $block [$inst getMaster] "clkleaf_$name"]
-  set net  [odb::dbNet_create $block "clkleaf_$name"]
-  $net setSigType CLOCK
-  foreach pin [$copy getITerms] {
-    if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
-      $pin connect [input_net $inst]
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $net
-    }
-  }
-  $copy setLocation [expr {round($x)}] [expr {round($y)}]
-  $copy setPlacementStatus PLACED
-  return $net
+  return [buffer_copy $block [$driver getInst] "clkleaf_$name" "clkleafnet_$name" $x $y]
 }
 
 set nets       [clock_nets $block]

@@ -34,7 +34,7 @@ proc tap_chain {block source name iterm positions master} {
   foreach position $positions {
     lassign $position x y
     set buffer [odb::dbInst_create $block $master "clktap_${name}_$index"]
-    set output [odb::dbNet_create $block "clktap_${name}_$index"]
+    set output [odb::dbNet_create $block "clktapnet_${name}_$index"]
     $output setSigType CLOCK
     foreach pin [$buffer getITerms] {
       if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
