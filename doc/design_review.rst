@@ -323,6 +323,7 @@ the testbench's run list.
        register files stand at the south spine's ends. A bank without any
        M6 did not route (run 22), and with M6 over 65 um of each bank the
        top's route still did not converge, so more spine height is needed
-       as well.
-     - flow runs 19 to 24 (global route); the bank's abstract step checks
+       as well: 30 um and 40 um spines with a 202.3 x 96.1 um bank left
+       161 gcells over (run 26, trial).
+     - flow runs 19 to 26 (global route); the bank's abstract step checks
        the line

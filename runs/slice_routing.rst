@@ -153,3 +153,67 @@ With M6 open over the north band of each bank only (about 21 um), the
 global route of this database went 2,821, 1,705, 1,347, 1,845 and 625
 gcells over capacity after 5 to 25 extra iterations, did not clear in 30,
 and was stopped in its second round. Detailed routing did not start.
+
+6. The bank's sign-off, run 25
+==============================
+
+Run 25 is the sign-off command's full run on run 23's routed bank (detailed
+routing ended with no violations, 30,001 um of M6 wire, all below the
+line). DRC, LVS, routing, placement, the grid, the corners, the bench,
+coverage, mutants, the SDC checks and the exceptions passed.
+
+.. table:: Bank sign-off, runs 13 and 25
+
+   =============================  ======================  ======================
+   Figure                         Run 13                  Run 25
+   =============================  ======================  ======================
+   Setup at SS                    -59.1 ps, 153 endpoints  -28.8 ps, 55 endpoints
+   Hold at FF                     -2.3 ps                 -1.0 ps, 3 endpoints
+   Port-register skew             71.5 ps (limit 55.6)    within the limit
+   Clock slew at TT               207.6 ps, 133 pins      98.5 ps, 56 pins
+   Data slew at SS                0.392 ns, 30 pins       0.368 ns, 29 pins
+   =============================  ======================  ======================
+
+The worst setup path now runs from the B3 operation register to a
+write-queue clock gate's enable. The clock slew that is left sits on write
+queue flops whose leaf nets were not split (their span lies under 25 um)
+but are routed longer than placed.
+
+The run could not read the routed netlist: each SRAM's leaf-buffer copy and
+its output net were both named ``clkleaf_*``, and Yosys refuses a cell named
+like a wire::
+
+    ERROR: Cannot add cell `\clkleaf_g_way__0___u_sram_u_macro_clk' because a signal with the same name was already created
+
+So the gate-level simulation, equivalence, the RTL and structure checks,
+crossings, power and IR stopped on it, and the parasitics check found the
+eight nets without parasitics. The nets are now named ``clkleafnet_*`` and
+``clktapnet_*`` (commit 6ff0e27), which needs the bank rebuilt from its
+clock tree; those checks have not been run on a routed bank since run 13.
+
+7. Taller spines, run 26
+========================
+
+Run 26 is a trial of the step that DR-38 still needs: more spine height
+within the 5:1 outline. With a 30 um north spine and a 40 um south spine
+(``SLICE_NORTH_UM=30 SLICE_SOUTH_UM=40``, flow variant ``tall``), the bank at
+the same area becomes 202.3 x 96.1 um, placed at +0.35 ps, and the slice's
+core 839.4 x 166.1 um, about 16% more die area than 780.2 x 156.1 um. The
+slice was placed at +0.5 ps after legalization, and its clock tree, built on
+the tall bank's clock-tree-stage views, ended at -37.5 ps of setup (the ack
+counter) with 5,839 hold buffers. Its global route went as follows.
+
+.. table:: Gcells over capacity, 30 um and 40 um spines, M6 over the banks' north band
+
+   =====================  ==========
+   Extra iteration        Gcells
+   =====================  ==========
+   5                      953
+   10                     197
+   15                     137
+   20                     161
+   =====================  ==========
+
+What is left lies over the middle gap between banks 1 and 2 (x = 400 to
+450 um, y = 80 to 140 um), half of it horizontal gcells with no capacity
+beside the banks' obstructed M6.

@@ -230,10 +230,28 @@ core.
      - 625 gcells
      - --
      - register files at the ends, banks on taps, 2,140 hold buffers, M6 over the banks' north band
+   * - 25
+     - dir_bank
+     - sign-off
+     - -28.8
+     - -566
+     - -1.0
+     - 0
+     - 0
+     - run 23 routed; netlist unreadable (net named like its buffer)
+   * - 26
+     - dir_slice
+     - global route (trial)
+     - -37.5
+     - --
+     - +10.0
+     - 161 gcells
+     - --
+     - 30 um and 40 um spines, bank 202.3 x 96.1 um, 5,839 hold buffers
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
-9 to 24 that of commit 9042cbd. From run 10 on, hold is judged on the
+9 to 26 that of commit 9042cbd. From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.
@@ -249,5 +267,6 @@ The records below explain the runs that decided something.
   restructured, both spines fenced, and the legalizer's displacement read.
 - ``slice_clock_tree.rst``: runs 18 to 20, the slice's clock tree with the
   banks hung by arrival, and its first global routes.
-- ``slice_routing.rst``: runs 21 to 24, the top's east-west capacity, M6
-  shared between the banks and the top, and the bank's clock tree rework.
+- ``slice_routing.rst``: runs 21 to 26, the top's east-west capacity, M6
+  shared between the banks and the top, the bank's clock tree rework and
+  second sign-off, and the trial of taller spines.

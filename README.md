@@ -24,15 +24,15 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 | Rate over a slice's sequential regions | reported | 2003 | bench `+test=sequential`, commit 9042cbd |
 | Bank setup slack, placed | at least -55 ps at this stage | +68.2 ps | run 9 |
 | Slice setup slack, placed | at least -55 ps at this stage | +2.7 ps after legalization, port registers at their pins | run 17, commit 7d49c05 |
-| Slice setup and hold after the clock tree | 0 or better | setup +1.7 ps, hold -24.3 ps with placement parasitics | run 18, commit c3a8554 |
-| Bank setup and hold, routed (sign-off) | 0 or better | not met: setup -59.1 ps, hold -2.3 ps | run 13 |
-| Bank DRC, LVS, IR drop, equivalence | clean, within 1.5% | pass (sign-off), IR within its 1.5% share | run 13 |
-| Bank utilization | 52% | 52.3% placed, 56.8% routed (not met: hold buffers) | runs 9 and 12 |
+| Slice setup and hold after the clock tree | 0 or better | setup +0.3 ps, hold met at its 10 ps margin with placement parasitics, 2,140 hold buffers | run 24 |
+| Bank setup and hold, routed (sign-off) | 0 or better | not met: setup -28.8 ps, hold -1.0 ps | run 25 |
+| Bank DRC, LVS, IR drop, equivalence | clean, within 1.5% | DRC and LVS pass (run 25); IR and equivalence last passed in run 13, and run 25 could not read its netlist | runs 13 and 25 |
+| Bank utilization | 52% | 52.3% placed, 55.4% routed (not met: hold buffers) | run 23 |
 | Slice outline | 5:1 | 780.19 x 156.06 um die, 5.00:1 | run 17 |
 | Channels between banks | at most 12 um | 10 um | run 17 |
 | SLVT share | at most 25% | bank 0.6% after the clock tree, top 0.1% placed | runs 10 and 17 |
 | Routing layers | bank M6, top M7 | bank: M6 up to its macro row, global route without overflow; top not routed (global route overflows at mid-length) | runs 23 and 24 |
-| Port-register skew | at most 55.6 ps | not met: bank 71.5 ps | run 13 |
+| Port-register skew | at most 55.6 ps | bank within the limit (sign-off clocks check) | run 25 |
 | Placed cells | about 122,000 (4 x 26,000 + 18,000) | 4 x 25,267 + 48,265 = 149,333 (taps aside) | runs 9 and 17 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | sign-off coverage, commit 9042cbd |
 | Mutants caught | 26 of 30 and 14 of 20 | bank 28 and 19, slice 27 and 20 | sign-off mutants, commit 9042cbd |
@@ -42,13 +42,18 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 
 ## Status
 
-Nothing is signed off. The bank was taken to GDS and through a full
-sign-off run (run 13, SIGNOFF OPEN), which passed DRC, LVS, equivalence, IR
-drop, crossings, the gate-level simulation and the bench, coverage and
-mutants, and missed setup by 59.1 ps, hold by 2.3 ps, port-register skew,
-clock slew behind the write-queue clock gates, data slew on 30 pins, and an
-unread `test_mode` input. Each miss stands in `signoff/pending` with its
-figure, and `runs/signoff.csv` holds the run's recorded figures.
+Nothing is signed off. The bank was rebuilt with a reworked clock tree and
+M6 shared with the top (run 23), routed with no violations, and taken
+through a full sign-off run again (run 25, `runs/slice_routing.rst`). DRC,
+LVS, routing, the grid, the bench, coverage, mutants and the SDC checks
+pass, and port-register skew is now met. It misses setup by 28.8 ps (59.1
+in run 13), hold by 1.0 ps, clock slew (98.5 ps against 60, 207.6 in run
+13) and data slew on 29 pins. The run could not read the routed netlist,
+because each SRAM's leaf-buffer copy had the same name as its net, so the
+gate-level simulation, equivalence, crossings, power and IR did not run on
+it. The clock-tree script now names them apart, and the bank must be
+rebuilt from its clock tree. Each miss stands in `signoff/pending` with its
+figure, and `runs/signoff.csv` still holds run 13's recorded figures.
 
 The slice's global route overflows at mid-length, where about 2,500
 east-west wires of the top cross a column against about 1,650 tracks in
@@ -59,17 +64,20 @@ wiring up to the top of its macro row and leaves M6 over its north band to
 the top (run 23, `runs/slice_routing.rst`); with M6 over the upper 65 um of
 each bank the top's route still did not converge, and without any M6 the
 bank itself did not route (run 22). The register files stand at the south
-spine's ends. The next step is more spine height, from a wider and
-shorter bank at the same area, judged at the slice's global route. The
-slice's detailed routing, GDS, sign-off, flat timing and the IR split
-between the levels have therefore not run.
+spine's ends. With the slice on the new abstract
+and M6 over the banks' north band only, 625 gcells were still over after
+25 iterations (run 24). The next step is more spine height from a wider,
+shorter bank at the same area: a trial with 30 um and 40 um spines and a
+202.3 x 96.1 um bank (16% more die area) came down to 161 gcells, left in
+the middle gap between banks (run 26). The slice's detailed routing, GDS,
+sign-off, flat timing and the IR split between the levels have therefore
+not run.
 
-The bank was placed, clock-tree built and globally routed again with the
-new layer split and a reworked clock tree (run 23): long leaf nets are split
-and each SRAM takes a copy of its leaf buffer, which brought the worst
-clock slew at placement to 50 ps, against 207.6 ps routed in run 13. The
-slice's banks and register files are hung on the tree by arrival, with a
-buffer-chain tap where no net within reach is early enough.
+In the bank's clock tree, long leaf nets are split and each SRAM takes a
+copy of its leaf buffer. The slice's banks and register files are hung on
+the tree by arrival, with a buffer-chain tap where no net within reach is
+early enough, which cut the slice's hold buffers from 7,290 (run 18) to
+2,140 (run 24).
 
 The top holds 48,265 placed cells against the plan's 18,000,
 because the queue depths that the specification sets (bank request queues,
@@ -93,10 +101,8 @@ Known weaknesses, besides the misses above: the second legalization that
 moved run 16's cells 9.9 um on average is not explained; bank 3's clock pin,
 at the far end of every chain from the west pin, is clocked about 150 ps
 after its target; the test-mode reset bypass has no hold check, for which
-the tester rule stands in; the contention case for MC-2 has never been seen
-failing; and two pairs of places in the clock-tree and layer scripts repeat
-each other (the leaf-buffer copy and the macro-row line), left as they are
-so as not to rebuild the routed bank.
+the tester rule stands in; and the contention case for MC-2 has never been
+seen failing.
 
 ## Layout of the repository
 
