@@ -212,8 +212,11 @@ counter) with 5,839 hold buffers. Its global route went as follows.
    10                     197
    15                     137
    20                     161
+   25                     163
+   30                     169
    =====================  ==========
 
-What is left lies over the middle gap between banks 1 and 2 (x = 400 to
-450 um, y = 80 to 140 um), half of it horizontal gcells with no capacity
-beside the banks' obstructed M6.
+It did not clear in 30 iterations. What is left lies over the middle gap
+between banks 1 and 2 (x = 400 to 450 um, y = 80 to 140 um), half of it
+horizontal gcells with no capacity beside the banks' obstructed M6, where
+the top's north-south wires at mid-length pass.

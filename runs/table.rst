@@ -245,7 +245,7 @@ core.
      - -37.5
      - --
      - +10.0
-     - 161 gcells
+     - 169 gcells
      - --
      - 30 um and 40 um spines, bank 202.3 x 96.1 um, 5,839 hold buffers
 

@@ -68,8 +68,8 @@ spine's ends. With the slice on the new abstract
 and M6 over the banks' north band only, 625 gcells were still over after
 25 iterations (run 24). The next step is more spine height from a wider,
 shorter bank at the same area: a trial with 30 um and 40 um spines and a
-202.3 x 96.1 um bank (16% more die area) came down to 161 gcells, left in
-the middle gap between banks (run 26). The slice's detailed routing, GDS,
+202.3 x 96.1 um bank (16% more die area) came down to about 165 gcells, left in
+the middle gap between banks, and did not clear in 30 iterations (run 26). The slice's detailed routing, GDS,
 sign-off, flat timing and the IR split between the levels have therefore
 not run.
 
