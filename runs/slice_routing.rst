@@ -100,20 +100,26 @@ of the macro row, 50 to 70 um long. A leaf net whose flops span more than
 leaf buffer on the same parent net, and each leaf buffer moves toward the
 median of its flops by at most 30 um. Each SRAM takes a copy of its nearest
 leaf buffer at its clock pin: on the leaf's own net, two SRAMs 24 um from
-the driver saw 86 ps. Measured on the clock-tree database with placement
-parasitics at the slow corner:
+the driver saw 86 ps. The scripts were first tried on run 22's placement,
+and then ran in run 23 on the placement that the M6 split gave (35 leaf
+nets split, 162 leaf buffers moved). Measured on each clock-tree database
+with placement parasitics at the slow corner:
 
 .. table:: Bank clock slew after the tree, slow corner, placement parasitics
 
-   =============================  ==========  ==============  ============
-   Tree                           Worst (ps)  Pins over 60    SRAM pins
-   =============================  ==========  ==============  ============
-   leaf split only                84.4        7               34 to 86
-   leaf split and SRAM copies     50.0        0               27 to 30
-   =============================  ==========  ==============  ============
+   ===========================================  ==========  ============  ==========
+   Tree                                         Worst (ps)  Pins over 60  SRAM pins
+   ===========================================  ==========  ============  ==========
+   run 22's placement, leaf split only          84.4        7             34 to 86
+   run 22's placement, split and SRAM copies    50.0        0             27 to 30
+   run 23, split and SRAM copies                88.0        53            27 to 32
+   ===========================================  ==========  ============  ==========
 
-The tree left 3,227 hold buffers, and the global route's repair +1.7 ps of
-setup and +4.7 ps of hold at the fast corner.
+On run 23's placement the worst pins are again write-queue flops
+(``u_wq.g_way[5].g_entry[2].word_q[57]``), on leaf nets that span less than
+25 um and so were not split, and routed they came to 98.5 ps at TT (run
+25). The tree left 3,641 hold buffers, and the global route's repair
++1.7 ps of setup and +4.7 ps of hold at the fast corner.
 
 5. The slice on the new abstract, run 24
 ========================================

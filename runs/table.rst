@@ -220,7 +220,7 @@ core.
      - +4.7
      - 0
      - --
-     - M6 above the macro row left to the top, leaf nets split, 3,227 hold buffers
+     - M6 above the macro row left to the top, leaf nets split, 3,641 hold buffers
    * - 24
      - dir_slice
      - global route (stopped)
