@@ -85,9 +85,13 @@ proc clock_nets {block} {
 # 60 ps clock slew limit. A leaf net whose sinks span more than 25 um is
 # cut at its widest gap of at least 8 um, and the far group gets a copy
 # of the leaf buffer on the same parent net. Each leaf buffer then moves
-# toward the median of its sinks, by at most 30 um so that its parent
-# wire stays short, and each copy to its group's median. A leaf net that a clock gate drives is left alone,
-# since the gate is an ICGx1.
+# toward the median of its sinks, by at most 100 um, and each copy to its
+# group's median. A leaf net that a clock gate drives is left alone,
+# since the gate is an ICGx1. With moves of at most 30 um, a write-queue
+# entry's leaf buffer still stood 65 um from its twelve flops and their
+# clock slew reached 88 ps at placement (53 pins over 60 ps); with 100 um
+# the worst was 39 ps, at the same slack, and the longer parent wires
+# (driven by BUFx8 and BUFx12 into three or four buffers) stayed under it.
 proc leaf_sinks {net driver} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -190,7 +194,7 @@ foreach net $leaf_nets {
 puts "Leaf nets split: $split"
 
 set reach    [expr {10 * $dbu}]
-set move_cap [expr {30.0 * $dbu}]
+set move_cap [expr {100.0 * $dbu}]
 set moved 0
 foreach net $leaf_nets {
   set driver [net_driver $net]
