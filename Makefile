@@ -11,8 +11,8 @@ BANK_OUT   := build/flow/results/asap7/dir_bank/base
 SLICE_OUT  := build/flow/results/asap7/dir_slice/base
 
 .PHONY: ci bench cases model lint docs \
-        bank-synth bank-floorplan bank-gp bank-place bank-abstract bank-cts bank-grt bank-route bank-finish bank-views bank bank-two-rows slice-views \
-        slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-finish slice \
+        bank-synth bank-floorplan bank-gp bank-place bank-abstract bank-cts bank-grt bank-route bank-eco bank-finish bank-views bank bank-two-rows slice-views \
+        slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice \
         check-floorplan four-state bank-scan-shift scan-shift early signoff handoff clean
 
 # ---- verification --------------------------------------------------
@@ -63,7 +63,9 @@ bank-grt: bank-cts
 	$(STAGE) dir_bank grt $(FLOW_ARGS)
 bank-route: bank-grt
 	$(STAGE) dir_bank route $(FLOW_ARGS)
-bank-finish: bank-route
+bank-eco: bank-route
+	$(STAGE) dir_bank eco $(FLOW_ARGS)
+bank-finish: bank-eco
 	$(STAGE) dir_bank finish $(FLOW_ARGS)
 bank-views: bank-finish
 	$(STAGE) dir_bank views $(FLOW_ARGS)
@@ -94,7 +96,9 @@ slice-grt: slice-cts
 	$(STAGE) dir_slice grt $(FLOW_ARGS)
 slice-route: slice-grt
 	$(STAGE) dir_slice route $(FLOW_ARGS)
-slice-finish: slice-route
+slice-eco: slice-route
+	$(STAGE) dir_slice eco $(FLOW_ARGS)
+slice-finish: slice-eco
 	$(STAGE) dir_slice finish $(FLOW_ARGS)
 slice: slice-finish
 slice-views: slice-finish

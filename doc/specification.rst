@@ -693,7 +693,8 @@ Anything not listed here is free, and a testbench must not depend on it.
 The slice is a 5:1 rectangle wedged between the ring stop to its north and
 the link layer to its south. The four banks stand in a row from west to east
 (``u_bank0`` to ``u_bank3``) with 10 um gaps, inside the 12 um channel
-limit, and there is no top region between banks. A north spine of 20 um
+limit, and there is no top region between banks: the gaps are hard
+placement blockages, which carry wires only. A north spine of 30 um
 carries requests to the banks. The ingress, the request queues, the north
 spine registers, the configuration decoder and the response generator are
 fenced into it at mid-length, about 400 um wide, with the ring pins above
@@ -702,7 +703,7 @@ south spine, 130 um from its pins, and with the whole spine open it spread
 each request queue toward its bank, so the flit from the port buffer
 crossed 300 um in its decode cycle. The north spine registers drive the long
 wires to the banks instead. A
-south spine of about 30 um carries results back. The tracker pool, the
+south spine of about 40 um carries results back. The tracker pool, the
 conflict queue, dispatch, the ack counter, the expected-count unit, the
 snoop generator and the south spine registers are fenced into it at
 mid-length, with the link pins below. The two register files (28 um tall)
@@ -717,7 +718,11 @@ its supply straps (0.288 um wide, two in every 5.4 um). The top routes east
 to west on M6 over the north band of each bank (about 21 um) between those
 straps, and north to south on M7. The spines alone cannot carry the top's
 east-west wires: at mid-length about 2,500 of them cross a column against
-about 1,650 tracks in the two spines (review finding DR-38). The register files
+about 1,650 tracks in 20 um and 30 um spines (review finding DR-38). The
+spines are therefore 30 um and 40 um, and the bank wider and lower at the
+same area; with soft blockages in the gaps, the repair and hold buffers
+filled the middle gap (942 cells) and the route stayed over there, so the
+gaps are closed to cells. The register files
 stood first back to back at mid-length, across the south spine's full
 height, and left only M6 there for 789 wires against 374 tracks. ``clk``, ``rst_n`` and the
 scan ports take the west edge from a quarter of its height up, above the
@@ -756,10 +761,11 @@ this mix average about 0.135 um2.
    Bank core at 52% utilization       (3,500 + 5,618) / 0.52 = 17,535 um2
    Bank outline, planned              about 172 x 102 um
    Macro row width                    8 x 16.72 + 4 x 9.5 = 171.8 um
-   Bank outline, placed               187.0 x 103.95 um (25,800 cells at 52%)
-   Slice width                        4 x 187.0 + 3 x 10 = 778 um
-   Slice height                       20 + 103.95 + 30 = 153.95 um
-   Slice aspect ratio                 778 / 153.95 = 5.05
+   Bank outline, placed (run 17)      187.0 x 103.95 um (25,800 cells at 52%)
+   Bank outline, taller spines        202.34 x 96.12 um, same core area
+   Slice width                        4 x 202.34 + 3 x 10 = 839.35 um
+   Slice height                       30 + 96.12 + 40 = 166.12 um
+   Slice aspect ratio                 839.35 / 166.12 = 5.05
    =================================  ================================
 
 The top's own area is set by the outline, the register files' height and the

@@ -30,6 +30,12 @@ WORK = ROOT / "build" / "flow"
 # it is written.
 ABSTRACT_LAYERS = ROOT / "flow" / "scripts" / "abstract_layers.tcl"
 
+# The last repairs on the routed database read the router's own result,
+# which the route stage keeps under its own name, and leave 5_route.odb.
+ECO_EXTRACT = ROOT / "flow" / "scripts" / "eco_extract.tcl"
+ECO_ROUTE = ROOT / "flow" / "scripts" / "eco_route.tcl"
+ROUTED_COPY = ("5_route.odb", "5_route_drt.odb")
+
 # Each stage names the do- targets it runs, in order, and the result it
 # leaves. Placement is split after global placement, which is as far as
 # continuous integration takes the bank. The abstract is written once
@@ -47,6 +53,8 @@ STAGES = {
     "cts":          (["do-cts"], "4_cts.odb"),
     "grt":          (["do-5_1_grt"], "5_1_grt.odb"),
     "route":        (["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
+    "eco":          ([["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_4_eco_extract"],
+                      ["run", f"RUN_SCRIPT={ECO_ROUTE}", "RUN_LOG_NAME_STEM=5_4_eco"]], "5_route.odb"),
     "finish":       (["do-finish", "do-gds"], "6_final.gds"),
     "views":        ([["do-generate_abstract", "CORNERS=slow", "ABSTRACT_SOURCE=6_final"],
                       ["do-generate_abstract", "CORNERS=typical", "ABSTRACT_SOURCE=6_final"],
@@ -115,8 +123,8 @@ BANK_SOURCES = ["dir_pkg.sv", "dir_bank*.sv", "clock_gate.sv", "sram_1rw_256x64.
 # which records them for placement and routing.
 SECTION_FIRST = {"floorplan": "floorplan", "placement": "global_place", "routing": "floorplan",
                  "detailed placement": "place", "clock tree": "cts", "global route": "grt",
-                 "detailed route": "route", "finish": "finish"}
-LATE_STAGES = ["cts", "grt", "route", "finish", "views"]
+                 "detailed route": "route", "eco": "eco", "finish": "finish"}
+LATE_STAGES = ["cts", "grt", "route", "eco", "finish", "views"]
 SCRIPT = re.compile(r"(?:\$\(FLOW_SCRIPTS\)|\$::env\(FLOW_SCRIPTS\))/([\w.]+\.tcl)")
 
 
@@ -157,6 +165,8 @@ def stage_inputs(level, stage):
     scripts = level_scripts(config[0], stage)
     if stage in ("abstract", "views"):
         scripts += [ABSTRACT_LAYERS, ROOT / "flow" / "scripts" / "macro_row_line.tcl"]
+    if stage == "eco":
+        scripts += [ECO_EXTRACT, ECO_ROUTE]
     return config + constraints + scripts
 
 
@@ -223,6 +233,8 @@ def main():
     for name in stale:
         (stamps / f"{name}.sha").unlink(missing_ok=True)
 
+    if args.stage == "eco" and not (results / ROUTED_COPY[1]).exists():
+        sys.exit(f"flow_stage: {args.level} has no {ROUTED_COPY[1]}; run its route stage again")
     runs = targets if isinstance(targets[0], list) else [targets]
     for run in runs:
         command = base + run
@@ -230,6 +242,8 @@ def main():
         subprocess.run(command, cwd=os.environ["FLOW_HOME"], check=True)
     if not (results / result).exists():
         sys.exit(f"flow_stage: {args.level} {args.stage} left no {result}")
+    if args.stage == "route":
+        shutil.copy2(results / ROUTED_COPY[0], results / ROUTED_COPY[1])
 
     # The abstract and the views are written to one set of names, so each
     # keeps a copy of its own that the level above reads.

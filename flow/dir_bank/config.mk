@@ -154,3 +154,12 @@ export TOP_SHARED_LAYER     = M6
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_route_layers.tcl
 
+
+# ---- eco -----------------------------------------------------------
+
+# The routed database's last repairs (eco_route.tcl) time it on
+# parasitics extracted from its wires. On run 23's database that read
+# setup 10.7 ps and hold 4.8 ps better than sign-off did (run 25), so
+# setup is repaired with 15 ps of margin and hold with the 10 ps above.
+export ECO_SETUP_MARGIN = 15
+export ECO_HOLD_MARGIN  = 10

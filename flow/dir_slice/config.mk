@@ -76,6 +76,7 @@ export MACRO_PLACE_HALO    = 0 0
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export POST_TAPCELL_TCL    = $(FLOW_SCRIPTS)/slice_gaps.tcl
 
 # The register files stand at the two ends of the south spine. At
 # mid-length, standing across its full height, they left only M6 there
@@ -168,3 +169,16 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_end.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ---- eco -----------------------------------------------------------
+
+# The routed database's last repairs (eco_route.tcl) time it on
+# parasitics extracted from its wires, with a small margin at each check
+# for sign-off's own extraction.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
+
+# The changed nets are routed globally with the layer above M7 named, as
+# in the global route stage, so that M7 over the banks is not taken as
+# blocked.
+export ECO_ROUTE_LAYERS_TCL = $(FLOW_SCRIPTS)/route_layers.tcl

@@ -82,12 +82,5 @@ foreach inst [concat [dict values $banks] $regfiles] {
   odb::dbBox_create $inst $keep_out_x $keep_out_y $keep_out_x $keep_out_y
 }
 
-# The gaps between banks carry wires, not logic. Soft blockages let
-# repair and hold buffers in: run 26 found 942 cells in the middle gap
-# alone, and its global route stayed over there, on the horizontal
-# layers the cells' pins need. Hard blockages keep every cell out; the
-# wires that cross the bank row need no repeater within its 96 um.
-for {set index 0} {$index < 3} {incr index} {
-  set x [expr {$x0 + ($index + 1) * $bank_w + $index * $gap}]
-  create_blockage -region [list $x $y_bank [expr {$x + $gap}] [expr {$y_bank + $bank_h}]]
-}
+# The gaps between banks are blocked to cells after the tap cells
+# (slice_gaps.tcl).

@@ -1,0 +1,162 @@
+# ------------------------------------------------------------------
+# eco_route.tcl   last repairs on the routed database
+# ------------------------------------------------------------------
+# Runs as its own stage between detailed routing and finishing, after
+# eco_extract.tcl. It reads the router's database (5_route_drt.odb, kept
+# by the stage runner), times it on the parasitics extracted from its
+# wires (5_4_eco.spef) at both corners, and repairs slew, capacitance,
+# setup and hold in place. Cells that the repairs add, resize or move
+# lose their nets' wires, and only those nets are routed again, first
+# globally and then in detail; every other net must keep its wire as it
+# was. The result is written as 5_route.odb, which the finishing stage
+# reads.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_drt.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+# ---- parasitics from the routed wires ------------------------------
+
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+if {![file exists $spef]} {
+  error "eco_route: $spef is missing; eco_extract.tcl runs first."
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc eco_summary {when} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps  [sta::max_capacitance_violation_count]
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $when $setup $hold $slews $caps]
+}
+
+eco_summary "before, routed parasitics"
+
+# ---- what each net touches -----------------------------------------
+
+# A net's signature is the master, the place and the pin of every
+# instance on it. A net whose signature changes is routed again.
+proc net_signature {net} {
+  set parts {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y/[$inst getOrient]"
+  }
+  return [lsort $parts]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# The size of a net's wire encoding, or -1 without a wire.
+proc wire_length {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? -1 : [$wire length]}]
+}
+
+set signatures [dict create]
+set lengths [dict create]
+foreach net [signal_nets $block] {
+  dict set signatures [$net getName] [net_signature $net]
+  dict set lengths [$net getName] [wire_length $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ---- repairs -------------------------------------------------------
+
+# The fillers leave, so that new and resized cells find room, and the
+# global router follows the changes. The nets keep the parasitics
+# extracted above: estimating them from global routing instead read hold
+# 33 ps worse on the same database and hid every slew miss.
+remove_fillers
+if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
+  source $::env(ECO_ROUTE_LAYERS_TCL)
+}
+global_route -start_incremental
+
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only the cells that the repairs added or resized move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set changed 0
+set altered 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    if {[dict get $lengths $name] != [wire_length $net]} {
+      incr altered
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+if {$altered > 0} {
+  error "eco_route: $altered unchanged nets lost part of their wires before detailed routing."
+}
+global_route -end_incremental
+if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# ---- detailed route of the changed nets ----------------------------
+
+set arguments ""
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$arguments -verbose 1
+if {![design_is_routed]} {
+  error "eco_route: the design has unrouted nets after the ECO."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# slice_gaps.tcl   hard placement blockages in the gaps between banks
+# ------------------------------------------------------------------
+# The gaps between banks carry wires, not logic. Soft blockages let
+# repair and hold buffers in: run 26 found 942 cells in the middle gap
+# alone, and its global route stayed over there, on the horizontal
+# layers the cells' pins need. Hard blockages keep every cell out; the
+# wires that cross the bank row need no repeater within its 96 um.
+#
+# They are made after the tap cells, since blockages that exist when the
+# rows are cut leave the rows' end caps outside any row, which the
+# detailed placer's check rejects (2,142 of them in the first run).
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dir_bank"} {
+    set box [$inst getBBox]
+    lappend banks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $banks] != 4} {
+  utl::error FLW 940 "Expected four banks, found [llength $banks]."
+}
+set banks [lsort -integer -index 0 $banks]
+for {set index 0} {$index < 3} {incr index} {
+  lassign [lindex $banks $index] w_x0 w_y0 w_x1 w_y1
+  lassign [lindex $banks [expr {$index + 1}]] e_x0 e_y0 e_x1 e_y1
+  if {$e_x0 <= $w_x1} {
+    utl::error FLW 941 "Banks [expr {$index}] and [expr {$index + 1}] leave no gap."
+  }
+  set region [list [expr {$w_x1 / double($dbu)}] [expr {max($w_y0, $e_y0) / double($dbu)}] \
+                   [expr {$e_x0 / double($dbu)}] [expr {min($w_y1, $e_y1) / double($dbu)}]]
+  create_blockage -region $region
+  puts [format "Gap %d blocked to cells: %.2f %.2f %.2f %.2f um" $index {*}$region]
+}
