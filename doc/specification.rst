@@ -1102,13 +1102,19 @@ in the design review table. Coverage has run in continuous integration since
 the freeze. The slice outline that the floorplan gives at 52% bank
 utilization is listed below, for the limits' die area goal.
 
-.. table:: Slice outline at the freeze
+.. table:: Slice outline at the freeze, and after review finding DR-38
 
-   ===============  ======================
-   Item             Value
-   ===============  ======================
-   Die width        780.19 um
-   Die height       156.06 um
-   Die area         121,757 um2
-   Aspect ratio     5.00 : 1
-   ===============  ======================
+   ===============  ======================  ======================
+   Item             At the freeze           30 um and 40 um spines
+   ===============  ======================  ======================
+   Die width        780.19 um               841.54 um
+   Die height       156.06 um               168.21 um
+   Die area         121,757 um2             141,555 um2
+   Aspect ratio     5.00 : 1                5.00 : 1
+   ===============  ======================  ======================
+
+The outline changed after the freeze, with no RTL change: the top's
+global route did not converge with 20 um and 30 um spines (review finding
+DR-38), and the spines are now 30 um and 40 um with a wider, lower bank
+of the same area (202.34 x 96.12 um), 16% more die area. The second
+column is the floorplan of the flow from then on.

@@ -170,15 +170,15 @@ coverage, mutants, the SDC checks and the exceptions passed.
 
 .. table:: Bank sign-off, runs 13 and 25
 
-   =============================  ======================  ======================
-   Figure                         Run 13                  Run 25
-   =============================  ======================  ======================
+   =============================  =======================  ======================
+   Figure                         Run 13                   Run 25
+   =============================  =======================  ======================
    Setup at SS                    -59.1 ps, 153 endpoints  -28.8 ps, 55 endpoints
-   Hold at FF                     -2.3 ps                 -1.0 ps, 3 endpoints
-   Port-register skew             71.5 ps (limit 55.6)    within the limit
-   Clock slew at TT               207.6 ps, 133 pins      98.5 ps, 56 pins
-   Data slew at SS                0.392 ns, 30 pins       0.368 ns, 29 pins
-   =============================  ======================  ======================
+   Hold at FF                     -2.3 ps                  -1.0 ps, 3 endpoints
+   Port-register skew             71.5 ps (limit 55.6)     within the limit
+   Clock slew at TT               207.6 ps, 133 pins       98.5 ps, 56 pins
+   Data slew at SS                0.392 ns, 30 pins        0.368 ns, 29 pins
+   =============================  =======================  ======================
 
 The worst setup path now runs from the B3 operation register to a
 write-queue clock gate's enable. The clock slew that is left sits on write
@@ -226,3 +226,100 @@ It did not clear in 30 iterations. What is left lies over the middle gap
 between banks 1 and 2 (x = 400 to 450 um, y = 80 to 140 um), half of it
 horizontal gcells with no capacity beside the banks' obstructed M6, where
 the top's north-south wires at mid-length pass.
+
+8. The taller outline taken into the flow, runs 27 to 29
+========================================================
+
+Run 26's spines became the flow's (``flow/outline.mk``: 30 um north,
+40 um south). Run 26 had left about 165 gcells over in the middle gap,
+and the placed database showed why: 942 cells stood in that 10 um by
+49 um window, nearly all of them repair buffers (``wire*``) and hold
+buffers (``hold*``) on north-south nets between the spines, which the
+soft blockages over the gaps let in after global placement. Their pins
+need M2 and M4 in a channel whose horizontal layers end at the banks'
+edges, so the router pushed their wires into the gcells beside the banks
+where the horizontal capacity is 0. The gaps are now hard blockages.
+
+Run 27 (flow) rebuilt the bank on the new outline from synthesis:
+202.34 x 96.12 um, 52.5% utilization after global placement, placed at
++0.40 ps. Its clock tree moves leaf buffers up to 100 um toward their
+sinks instead of 30: on run 23's placement that took the worst clock slew
+from 88.0 ps (53 pins over 60 ps) to 39.2 ps (none over) at the same
+slack, since a write-queue entry's leaf buffer had stood 65 um from its
+twelve flops after a 30 um move. The tree split 46 leaf nets, moved 167
+leaf buffers, and its repair added 4,602 hold buffers (3,641 in run 23);
+global route had no overflow, setup +0.87 ps and hold at its 10 ps
+margin after 287 more hold buffers; detailed route ended with 0
+violations after 68 minutes on 8 threads, at 56% utilization.
+
+The first slice placement on this outline (run 28) stopped in detailed
+placement: the hard gap blockages existed when the floorplan cut the rows,
+and 2,142 end caps (``PHY_EDGE_ROW_*``) stood outside any row, which the
+placer's check rejects (DPL-0004, then DPL-0033). Its legalized setup had
+been +0.37 ps. The blockages are now made after the tap cells
+(``slice_gaps.tcl``), and the rows run through the gaps.
+
+Run 29 is the first ECO stage (``eco_extract.tcl``, ``eco_route.tcl``),
+tried on run 23's routed bank before it ran in the flow. Timed on
+parasitics extracted from its wires it read setup -18.1 ps, hold +3.8 ps
+and 29 slew misses (sign-off had read -28.8 ps and -1.0 ps on the same
+database, run 25), and its repairs reached +15.7 ps and +10.0 ps with 115
+hold buffers and 8 slew buffers. Three things went wrong on the way:
+
+- With global-route estimates in place of the extracted parasitics, the
+  resizer read hold 33 ps worse and found no slew miss at all; the
+  extracted parasitics are kept.
+- Extraction in the same session rewrote the wires of every net (all
+  31,286 nets compared came out with another encoding and a shorter
+  length), and the detailed router then reported 648,311 violations a
+  third of the way through its first pass. Extraction now runs in a
+  session of its own and the routing session reads its SPEF; the script
+  stops if any unchanged net's wire differs before detailed routing.
+- The router then stopped 6.5 minutes into its first pass on a pin that
+  had lost its access point, on a net that the ECO had not touched::
+
+      [ERROR DRT-1231] Pin u_wq.g_way\[7\].g_entry\[1\].word_q\[25\]$_DFF_P_/SE does not have access point
+
+  The flow's ECO stops there too; routing that net again and trying once
+  more is the next step, and is not in the flow.
+
+9. The bank's ECO and third sign-off, runs 30 and 31
+====================================================
+
+Run 30 is the ECO stage in the flow, on run 27's routed bank. Timed on
+its extracted parasitics it read setup -24.2 ps, hold -3.1 ps and 11 slew
+misses; the repairs inserted one slew buffer, resized 63 cells for setup
+(+15.4 ps at the end) and inserted 153 hold buffers (+10.0 ps), and 454
+nets were routed again. The router's passes over the whole bank took 46
+minutes on 8 threads and ended with 0 violations. The finish and the
+views followed (``make bank-views``).
+
+Run 31, the bank's full sign-off on run 30 (``signoff run
+signoff/dir_bank.toml --record``), left two items open:
+
+.. table:: Bank sign-off, runs 25 and 31
+
+   =============================  ======================  ======================
+   Item                           Run 25                  Run 31
+   =============================  ======================  ======================
+   Setup at SS                    -28.8 ps, 55 endpoints  -15.1 ps, 1 endpoint
+   Hold at FF                     -1.0 ps                 +2.9 ps
+   Clock slew at TT               98.5 ps, 56 pins        within 60 ps
+   Data slew                      0.368 ns, 29 pins       within 0.32 ns
+   Gate-level simulation          did not run             pass
+   Equivalence, RTL, crossings    did not run             pass
+   Power                          did not run             50.5 mW
+   IR drop                        did not run             0.52%
+   Utilization, routed            55.4%                   56.2%
+   Unread input                   test_mode               test_mode
+   =============================  ======================  ======================
+
+DRC, LVS, routing, the grid, placement, corners, the bench, coverage,
+mutants, the SDC checks and exceptions pass as before. The one setup miss
+runs from ``u_select.b3_recall_busy`` to a write-queue clock gate's
+enable. The ECO read it at +15.4 ps before it routed its changed nets
+again; the flow's own timing of the final database on its final
+extraction reads -6.6 ps on the same path, 164 ps of it in the NOR2x2
+that drives the enable, and sign-off reads -15.1 ps. Hold at FF is met
+with 2.9 ps, less than the 10 ps the repairs aimed at. runs/signoff.csv
+now holds run 31's figures.

@@ -248,10 +248,55 @@ core.
      - 169 gcells
      - --
      - 30 um and 40 um spines, bank 202.3 x 96.1 um, 5,839 hold buffers
+   * - 27
+     - dir_bank
+     - detailed route
+     - +0.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 202.34 x 96.12 um outline, leaf buffers moved up to 100 um, 4,889 hold buffers, 56% routed
+   * - 28
+     - dir_slice
+     - detailed placement (failed)
+     - +0.4
+     - --
+     - --
+     - --
+     - --
+     - hard gap blockages before the tap cells: 2,142 end caps outside rows
+   * - 29
+     - dir_bank
+     - ECO (trial)
+     - +15.7
+     - 0
+     - +10.0
+     - --
+     - --
+     - on run 23's routed bank, extracted parasitics; stopped in detailed route (DRT-1231)
+   * - 30
+     - dir_bank
+     - ECO (flow)
+     - +15.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - on run 27's routed bank, 454 nets routed again, 153 hold buffers
+   * - 31
+     - dir_bank
+     - sign-off
+     - -15.1
+     - -15
+     - +2.9
+     - 0
+     - 0
+     - run 30; open: one setup endpoint and the unread test_mode; 56.2% routed
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
-9 to 26 that of commit 9042cbd. From run 10 on, hold is judged on the
+9 to 31 that of commit 9042cbd. From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.
@@ -269,4 +314,5 @@ The records below explain the runs that decided something.
   banks hung by arrival, and its first global routes.
 - ``slice_routing.rst``: runs 21 to 26, the top's east-west capacity, M6
   shared between the banks and the top, the bank's clock tree rework and
-  second sign-off, and the trial of taller spines.
+  second sign-off, and the trial of taller spines; runs 27 on, the taller
+  outline in the flow, the gaps closed to cells and the ECO stage.

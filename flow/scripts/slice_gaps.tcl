@@ -7,9 +7,12 @@
 # layers the cells' pins need. Hard blockages keep every cell out; the
 # wires that cross the bank row need no repeater within its 96 um.
 #
-# They are made after the tap cells, since blockages that exist when the
-# rows are cut leave the rows' end caps outside any row, which the
-# detailed placer's check rejects (2,142 of them in the first run).
+# A blockage over a row leaves that row's end caps outside any row in the
+# detailed placer's check (2,142 of them, DPL-0004, in run 28 and again
+# with the blockages made after the tap cells). So the row pieces that
+# the tap cells' cut left inside each gap are removed here, with their end
+# caps and taps, and a hard blockage over the gap keeps global placement
+# out too.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -31,8 +34,32 @@ for {set index 0} {$index < 3} {incr index} {
   if {$e_x0 <= $w_x1} {
     utl::error FLW 941 "Banks [expr {$index}] and [expr {$index + 1}] leave no gap."
   }
-  set region [list [expr {$w_x1 / double($dbu)}] [expr {max($w_y0, $e_y0) / double($dbu)}] \
-                   [expr {$e_x0 / double($dbu)}] [expr {min($w_y1, $e_y1) / double($dbu)}]]
+  set gap_y0 [expr {max($w_y0, $e_y0)}]
+  set gap_y1 [expr {min($w_y1, $e_y1)}]
+  set inside [list]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $w_x1 && [$box xMax] <= $e_x0 && [$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1} {
+      if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+        utl::error FLW 942 "[$inst getName] ([[$inst getMaster] getName]) stands in gap $index before placement."
+      }
+      lappend inside $inst
+    }
+  }
+  foreach inst $inside {
+    odb::dbInst_destroy $inst
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $w_x1 && [$box xMax] <= $e_x0 && [$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1} {
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  set region [list [expr {$w_x1 / double($dbu)}] [expr {$gap_y0 / double($dbu)}] \
+                   [expr {$e_x0 / double($dbu)}] [expr {$gap_y1 / double($dbu)}]]
   create_blockage -region $region
-  puts [format "Gap %d blocked to cells: %.2f %.2f %.2f %.2f um" $index {*}$region]
+  puts [format "Gap %d: %d row pieces and %d tap cells removed, blocked to cells: %.2f %.2f %.2f %.2f um" \
+    $index $rows [llength $inside] {*}$region]
 }

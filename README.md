@@ -8,7 +8,7 @@ south, counts the acks and answers the ring stop. It is built as a top,
 `dir_slice`, and four copies of the hardened bank partition `dir_bank`
 (eight ways by 256 sets in eight 256x64 SRAMs each), 34 SRAMs in all.
 
-![dir_bank routed, run 12](runs/dir_bank_route.png)
+![dir_bank routed, run 30](runs/dir_bank_route.png)
 
 The targets of the specification, and what the latest runs measured, are
 listed below. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup
@@ -25,14 +25,14 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 | Bank setup slack, placed | at least -55 ps at this stage | +68.2 ps | run 9 |
 | Slice setup slack, placed | at least -55 ps at this stage | +2.7 ps after legalization, port registers at their pins | run 17, commit 7d49c05 |
 | Slice setup and hold after the clock tree | 0 or better | setup +0.3 ps, hold met at its 10 ps margin with placement parasitics, 2,140 hold buffers | run 24 |
-| Bank setup and hold, routed (sign-off) | 0 or better | not met: setup -28.8 ps, hold -1.0 ps | run 25 |
-| Bank DRC, LVS, IR drop, equivalence | clean, within 1.5% | DRC and LVS pass (run 25); IR and equivalence last passed in run 13, and run 25 could not read its netlist | runs 13 and 25 |
-| Bank utilization | 52% | 52.3% placed, 55.4% routed (not met: hold buffers) | run 23 |
-| Slice outline | 5:1 | 780.19 x 156.06 um die, 5.00:1 | run 17 |
-| Channels between banks | at most 12 um | 10 um | run 17 |
+| Bank setup and hold, routed (sign-off) | 0 or better | setup not met: -15.1 ps on one endpoint; hold +2.9 ps | run 31 |
+| Bank DRC, LVS, IR drop, equivalence | clean, within 1.5% | DRC, LVS and equivalence pass, IR drop 0.52% | run 31 |
+| Bank utilization | 52% | 52.5% placed, 56.2% routed (not met: hold buffers) | runs 27 and 31 |
+| Slice outline | 5:1 | 841.54 x 168.21 um die, 5.00:1 (30 um and 40 um spines; 780.19 x 156.06 um at the freeze) | run 32 |
+| Channels between banks | at most 12 um | 10 um, closed to cells | run 32 |
 | SLVT share | at most 25% | bank 0.6% after the clock tree, top 0.1% placed | runs 10 and 17 |
 | Routing layers | bank M6, top M7 | bank: M6 up to its macro row, global route without overflow; top not routed (global route overflows at mid-length) | runs 23 and 24 |
-| Port-register skew | at most 55.6 ps | bank within the limit (sign-off clocks check) | run 25 |
+| Port-register skew | at most 55.6 ps | bank within the limit (sign-off clocks check) | run 31 |
 | Placed cells | about 122,000 (4 x 26,000 + 18,000) | 4 x 25,267 + 48,265 = 149,333 (taps aside) | runs 9 and 17 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | sign-off coverage, commit 9042cbd |
 | Mutants caught | 26 of 30 and 14 of 20 | bank 28 and 19, slice 27 and 20 | sign-off mutants, commit 9042cbd |
@@ -42,36 +42,30 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 
 ## Status
 
-Nothing is signed off. The bank was rebuilt with a reworked clock tree and
-M6 shared with the top (run 23), routed with no violations, and taken
-through a full sign-off run again (run 25, `runs/slice_routing.rst`). DRC,
-LVS, routing, the grid, the bench, coverage, mutants and the SDC checks
-pass, and port-register skew is now met. It misses setup by 28.8 ps (59.1
-in run 13), hold by 1.0 ps, clock slew (98.5 ps against 60, 207.6 in run
-13) and data slew on 29 pins. The run could not read the routed netlist,
-because each SRAM's leaf-buffer copy had the same name as its net, so the
-gate-level simulation, equivalence, crossings, power and IR did not run on
-it. The clock-tree script now names them apart, and the bank must be
-rebuilt from its clock tree. Each miss stands in `signoff/pending` with its
-figure, and `runs/signoff.csv` still holds run 13's recorded figures.
+Nothing is signed off. The bank was rebuilt on the taller outline below
+(run 27), taken through the new ECO stage on its routed database (run 30)
+and signed off again (run 31, `runs/slice_routing.rst`). DRC, LVS,
+equivalence, gate-level simulation, crossings, IR drop (0.52%), power
+(50.5 mW), routing, the grid, clocks (clock slew and port-register skew),
+electrical checks, the bench, coverage, mutants and the SDC checks pass.
+Two items stay open: setup misses by 15.1 ps on one endpoint (a write-queue
+clock gate's enable), and `test_mode` is an input that the bank does not
+read. Routed utilization is 56.2% against 52%, for the hold buffers. Each
+stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds
+run 31's figures.
 
-The slice's global route overflows at mid-length, where about 2,500
+The slice's global route overflowed at mid-length, where about 2,500
 east-west wires of the top cross a column against about 1,650 tracks in
-the two spines (runs 19 to 21, review finding DR-38). The bank's abstract
-had closed M6 over the whole bank, although only the bank's supply straps
-and a sixth of its signal tracks were there. The bank now keeps its own M6
-wiring up to the top of its macro row and leaves M6 over its north band to
-the top (run 23, `runs/slice_routing.rst`); with M6 over the upper 65 um of
-each bank the top's route still did not converge, and without any M6 the
-bank itself did not route (run 22). The register files stand at the south
-spine's ends. With the slice on the new abstract
-and M6 over the banks' north band only, 625 gcells were still over after
-25 iterations (run 24). The next step is more spine height from a wider,
-shorter bank at the same area: a trial with 30 um and 40 um spines and a
-202.3 x 96.1 um bank (16% more die area) came down to about 165 gcells, left in
-the middle gap between banks, and did not clear in 30 iterations (run 26). The slice's detailed routing, GDS,
-sign-off, flat timing and the IR split between the levels have therefore
-not run.
+20 um and 30 um spines (runs 19 to 21, review finding DR-38). The bank
+keeps its own M6 wiring up to the top of its macro row and leaves M6 over
+its north band to the top (run 23); the register files stand at the south
+spine's ends; and the spines are now 30 um and 40 um, with a 202.34 x
+96.12 um bank of the same area (16% more die area, 841.54 x 168.21 um).
+A trial of that outline left about 165 gcells over in the middle gap
+between banks, filled with 942 repair and hold buffers that the soft gap
+blockages let in (run 26); the gaps are now closed to cells (run 32). The
+slice's detailed routing, GDS, sign-off, flat timing and the IR split
+between the levels have not run.
 
 In the bank's clock tree, long leaf nets are split and each SRAM takes a
 copy of its leaf buffer. The slice's banks and register files are hung on
@@ -151,3 +145,10 @@ half an hour on 8 threads. The main targets are listed below.
 
 Each flow stage runs again only when the content of its inputs changes
 (`scripts/flow_stage.py`). `build/` may be a link to a cache folder.
+Between detailed routing and the finish, each level has an ECO stage
+(`make bank-eco`, `make slice-eco`): parasitics are extracted from the
+routed wires in a session of their own, slew, setup and hold are repaired
+on them, and only the nets whose cells changed are routed again. If the
+router stops on a pin without an access point (DRT-1231, seen once on an
+older bank database), the stage fails; it does not yet route that net
+again by itself.
