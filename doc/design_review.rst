@@ -324,6 +324,9 @@ the testbench's run list.
        M6 did not route (run 22), and with M6 over 65 um of each bank the
        top's route still did not converge, so more spine height is needed
        as well: 30 um and 40 um spines with a 202.3 x 96.1 um bank left
-       about 165 gcells over in the middle gap (run 26, trial).
+       about 165 gcells over in the middle gap (run 26, trial), where 942
+       repair and hold buffers stood under soft blockages. The flow now
+       has those spines and bank (run 27, routed and signed off as runs
+       30 and 31) and gaps closed to cells (run 32).
      - flow runs 19 to 26 (global route); the bank's abstract step checks
        the line

@@ -36,9 +36,9 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 | Placed cells | about 122,000 (4 x 26,000 + 18,000) | 4 x 25,267 + 48,265 = 149,333 (taps aside) | runs 9 and 17 |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | sign-off coverage, commit 9042cbd |
 | Mutants caught | 26 of 30 and 14 of 20 | bank 28 and 19, slice 27 and 20 | sign-off mutants, commit 9042cbd |
-| Timing exceptions inside `clk` | a proof or a bench assertion each | four of four proved on the bank's routed and the slice's clock-tree databases, and asserted in the benches | `make check-exceptions`, commit 0429a08 |
+| Timing exceptions inside `clk` | a proof or a bench assertion each | four of four proved on the bank's routed and the slice's clock-tree databases, and asserted in the benches | `make check-exceptions`: bank on run 30, slice on run 18 |
 | No unknown control output after reset | none | none in 1,994 cycles | `make four-state`, commit 9042cbd |
-| Scan shift through every chain | no lost or inverted bit | bank: 4 chains of 1,433 flops pass on the routed bank; slice: 20 chains of 1,433 to 3,144 flops (35,504 flops with the banks' chains) pass on the clock-tree database | `scripts/scan_shift.py`, runs 12 and 18 |
+| Scan shift through every chain | no lost or inverted bit | bank: 4 chains of 1,433 flops pass on the routed bank; slice: 20 chains of 1,433 to 3,144 flops (35,504 flops with the banks' chains) pass on the clock-tree database | `scripts/scan_shift.py`, runs 30 and 18 |
 
 ## Status
 
