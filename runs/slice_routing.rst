@@ -256,8 +256,9 @@ The first slice placement on this outline (run 28) stopped in detailed
 placement: the hard gap blockages existed when the floorplan cut the rows,
 and 2,142 end caps (``PHY_EDGE_ROW_*``) stood outside any row, which the
 placer's check rejects (DPL-0004, then DPL-0033). Its legalized setup had
-been +0.37 ps. The blockages are now made after the tap cells
-(``slice_gaps.tcl``), and the rows run through the gaps.
+been +0.37 ps. Made after the tap cells instead (``slice_gaps.tcl``),
+the blockages failed the same check on the same 2,142 end caps: a
+blockage over a row's end cap is what the check rejects, not the order.
 
 Run 29 is the first ECO stage (``eco_extract.tcl``, ``eco_route.tcl``),
 tried on run 23's routed bank before it ran in the flow. Timed on
@@ -280,8 +281,15 @@ hold buffers and 8 slew buffers. Three things went wrong on the way:
 
       [ERROR DRT-1231] Pin u_wq.g_way\[7\].g_entry\[1\].word_q\[25\]$_DFF_P_/SE does not have access point
 
-  The flow's ECO stops there too; routing that net again and trying once
-  more is the next step, and is not in the flow.
+  Two trials on the same database did not clear it. Routing that pin's
+  net (a scan-enable net) again and running the router once more stopped
+  on another scan-enable pin, ``u_busy.g_entry\[0\].set_q\[5\]$_DFF_P_/SE``;
+  routing again the 937 nets of the 358 cells that stand within 1 um of a
+  new, resized or moved cell stopped on the same two pins. The pins
+  themselves have no access point beside the new cells, so the next step
+  is in placement (room beside the scan flops), not in routing. The
+  flow's ECO stops with the router's error when it meets one; on run
+  27's database (run 30) it met none.
 
 9. The bank's ECO and third sign-off, runs 30 and 31
 ====================================================
@@ -323,3 +331,18 @@ extraction reads -6.6 ps on the same path, 164 ps of it in the NOR2x2
 that drives the enable, and sign-off reads -15.1 ps. Hold at FF is met
 with 2.9 ps, less than the 10 ps the repairs aimed at. runs/signoff.csv
 now holds run 31's figures.
+
+10. The gaps closed to cells, runs 32 and 33
+============================================
+
+Run 32 removed the row pieces inside the gaps, with their 710 end caps
+and taps per gap, before placing. Global placement and repair ran, and
+the detailed placer then stopped on a vector index past its end::
+
+    Error: detail_place.tcl, 38 vector::_M_range_check: __n (which is 523) >= this->size() (which is 262)
+
+The removed row pieces are the one change from run 28; the crash was not
+traced further inside the placer. Run 33 keeps the rows and their
+end caps, and each hard blockage covers its gap between the end caps'
+inner edges (7.8 um of the 10 um), so that no cell stands under a
+blockage and none can be placed in a gap.

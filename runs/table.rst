@@ -293,10 +293,19 @@ core.
      - 0
      - 0
      - run 30; open: one setup endpoint and the unread test_mode; 56.2% routed
+   * - 32
+     - dir_slice
+     - detailed placement (failed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - gap row pieces removed: the detailed placer stopped (vector range check)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
-9 to 31 that of commit 9042cbd. From run 10 on, hold is judged on the
+9 to 32 that of commit 9042cbd. From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.

@@ -7,12 +7,12 @@
 # layers the cells' pins need. Hard blockages keep every cell out; the
 # wires that cross the bank row need no repeater within its 96 um.
 #
-# A blockage over a row leaves that row's end caps outside any row in the
+# A blockage over a row's end caps leaves them outside any row in the
 # detailed placer's check (2,142 of them, DPL-0004, in run 28 and again
-# with the blockages made after the tap cells). So the row pieces that
-# the tap cells' cut left inside each gap are removed here, with their end
-# caps and taps, and a hard blockage over the gap keeps global placement
-# out too.
+# with the blockages made after the tap cells), and removing the row
+# pieces in the gaps crashed the detailed placer (run 32). So the rows and
+# their end caps stay, and each blockage covers the gap between the end
+# caps' inner edges, with a hard blockage's full height over the gap.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -36,30 +36,24 @@ for {set index 0} {$index < 3} {incr index} {
   }
   set gap_y0 [expr {max($w_y0, $e_y0)}]
   set gap_y1 [expr {min($w_y1, $e_y1)}]
-  set inside [list]
+  # The row pieces inside the gap and the end caps at their two ends.
+  set low  $e_x0
+  set high $w_x1
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMin] >= $w_x1 && [$box xMax] <= $e_x0 && [$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1} {
       if {![string match TAPCELL* [[$inst getMaster] getName]]} {
         utl::error FLW 942 "[$inst getName] ([[$inst getMaster] getName]) stands in gap $index before placement."
       }
-      lappend inside $inst
+      set low  [expr {min($low, [$box xMax])}]
+      set high [expr {max($high, [$box xMin])}]
     }
   }
-  foreach inst $inside {
-    odb::dbInst_destroy $inst
+  if {$low >= $high} {
+    utl::error FLW 943 "Gap $index holds no row pieces with end caps at both ends."
   }
-  set rows 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= $w_x1 && [$box xMax] <= $e_x0 && [$box yMin] >= $gap_y0 && [$box yMax] <= $gap_y1} {
-      odb::dbRow_destroy $row
-      incr rows
-    }
-  }
-  set region [list [expr {$w_x1 / double($dbu)}] [expr {$gap_y0 / double($dbu)}] \
-                   [expr {$e_x0 / double($dbu)}] [expr {$gap_y1 / double($dbu)}]]
+  set region [list [expr {$low / double($dbu)}] [expr {$gap_y0 / double($dbu)}] \
+                   [expr {$high / double($dbu)}] [expr {$gap_y1 / double($dbu)}]]
   create_blockage -region $region
-  puts [format "Gap %d: %d row pieces and %d tap cells removed, blocked to cells: %.2f %.2f %.2f %.2f um" \
-    $index $rows [llength $inside] {*}$region]
+  puts [format "Gap %d blocked to cells between its end caps: %.3f %.3f %.3f %.3f um" $index {*}$region]
 }

@@ -28,8 +28,8 @@ and are estimates. Runs are numbered as in `runs/table.rst`.
 | Bank setup and hold, routed (sign-off) | 0 or better | setup not met: -15.1 ps on one endpoint; hold +2.9 ps | run 31 |
 | Bank DRC, LVS, IR drop, equivalence | clean, within 1.5% | DRC, LVS and equivalence pass, IR drop 0.52% | run 31 |
 | Bank utilization | 52% | 52.5% placed, 56.2% routed (not met: hold buffers) | runs 27 and 31 |
-| Slice outline | 5:1 | 841.54 x 168.21 um die, 5.00:1 (30 um and 40 um spines; 780.19 x 156.06 um at the freeze) | run 32 |
-| Channels between banks | at most 12 um | 10 um, closed to cells | run 32 |
+| Slice outline | 5:1 | 841.54 x 168.21 um die, 5.00:1 (30 um and 40 um spines; 780.19 x 156.06 um at the freeze) | run 33 |
+| Channels between banks | at most 12 um | 10 um, closed to cells | run 33 |
 | SLVT share | at most 25% | bank 0.6% after the clock tree, top 0.1% placed | runs 10 and 17 |
 | Routing layers | bank M6, top M7 | bank: M6 up to its macro row, global route without overflow; top not routed (global route overflows at mid-length) | runs 23 and 24 |
 | Port-register skew | at most 55.6 ps | bank within the limit (sign-off clocks check) | run 31 |
@@ -63,7 +63,7 @@ spine's ends; and the spines are now 30 um and 40 um, with a 202.34 x
 96.12 um bank of the same area (16% more die area, 841.54 x 168.21 um).
 A trial of that outline left about 165 gcells over in the middle gap
 between banks, filled with 942 repair and hold buffers that the soft gap
-blockages let in (run 26); the gaps are now closed to cells (run 32). The
+blockages let in (run 26); the gaps are now closed to cells (runs 32 and 33). The
 slice's detailed routing, GDS, sign-off, flat timing and the IR split
 between the levels have not run.
 
