@@ -346,3 +346,10 @@ traced further inside the placer. Run 33 keeps the rows and their
 end caps, and each hard blockage covers its gap between the end caps'
 inner edges (7.8 um of the 10 um), so that no cell stands under a
 blockage and none can be placed in a gap.
+
+Run 33 placed the slice: +0.14 ps after the setup repair on the legal
+placement and +2.05 ps after detailed placement, 48,812 top cells and
+6,870 taps and end caps, every ring and link port register within 8.3 um of its pin.
+No cell stands in a gap. Its clock tree and global route on run 30's
+views were running when this record was written and are not recorded
+here.

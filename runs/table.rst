@@ -302,10 +302,19 @@ core.
      - --
      - --
      - gap row pieces removed: the detailed placer stopped (vector range check)
+   * - 33
+     - dir_slice
+     - detailed placement
+     - +2.1
+     - 0
+     - --
+     - --
+     - --
+     - 30 um and 40 um spines, gaps blocked between the rows' end caps, 48,812 top cells
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
-9 to 32 that of commit 9042cbd. From run 10 on, hold is judged on the
+9 to 33 that of commit 9042cbd. From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.

@@ -45,10 +45,12 @@ EDGES = {
 
 PORT_REGISTER_UM = 10.0
 
-# The scan ports shift at 10 ns and need no register at the pin. The
-# first and last flop of a chain are functional registers, placed by
-# the chain's stripe.
-TEST_PORTS = re.compile(r"^scan_(in|out)\[")
+# The test ports need no register at the pin: the interface asks it of
+# the functional ports only. The scan ports shift at 10 ns, and the first
+# and last flop of a chain are functional registers, placed by the
+# chain's stripe; scan_en and test_mode are static in every mode and, at
+# the slice, reach the banks' pins, which the search takes for registers.
+TEST_PORTS = re.compile(r"^(scan_(in|out)\[|scan_en$|test_mode$)")
 PORT_REGISTER_DEPTH = 2
 BROADCAST = 4
 
