@@ -350,6 +350,13 @@ blockage and none can be placed in a gap.
 Run 33 placed the slice: +0.14 ps after the setup repair on the legal
 placement and +2.05 ps after detailed placement, 48,812 top cells and
 6,870 taps and end caps, every ring and link port register within 8.3 um of its pin.
-No cell stands in a gap. Its clock tree and global route on run 30's
-views were running when this record was written and are not recorded
-here.
+No cell stands in a gap.
+
+Its clock tree (run 34, on run 30's views) stopped in the tree step's
+detailed placement: four repair buffers on long wires (``wire20115``,
+``wire20120``, ``wire20126``, ``wire20129``, BUFx6f and BUFx16f) were put
+over the middle of banks 0, 1 and 2, about 35 to 55 um from the nearest
+row, beyond the placer's reach of 100 rows (DPL-0034, DPL-0036). With soft
+gap blockages such buffers went into the gaps. The next step is to keep
+the long-wire repair's buffers off the banks (or give that placement a
+longer reach); the slice's global route on the new outline has not run.

@@ -311,10 +311,19 @@ core.
      - --
      - --
      - 30 um and 40 um spines, gaps blocked between the rows' end caps, 48,812 top cells
+   * - 34
+     - dir_slice
+     - clock tree (failed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - four long-wire repair buffers over the banks beyond the placer's reach (DPL-0036)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
-9 to 33 that of commit 9042cbd. From run 10 on, hold is judged on the
+9 to 34 that of commit 9042cbd. From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.

@@ -63,9 +63,12 @@ spine's ends; and the spines are now 30 um and 40 um, with a 202.34 x
 96.12 um bank of the same area (16% more die area, 841.54 x 168.21 um).
 A trial of that outline left about 165 gcells over in the middle gap
 between banks, filled with 942 repair and hold buffers that the soft gap
-blockages let in (run 26); the gaps are now closed to cells (runs 32 and 33). The
-slice's detailed routing, GDS, sign-off, flat timing and the IR split
-between the levels have not run.
+blockages let in (run 26); the gaps are now closed to cells (runs 32 and 33),
+and the slice is placed at +2.05 ps on that outline (run 33). Its clock
+tree then stopped: four long-wire repair buffers were put over the banks,
+beyond the detailed placer's reach (run 34). The slice's global and
+detailed routing on the new outline, its GDS, sign-off, flat timing and the
+IR split between the levels have not run.
 
 In the bank's clock tree, long leaf nets are split and each SRAM takes a
 copy of its leaf buffer. The slice's banks and register files are hung on
