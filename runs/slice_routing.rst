@@ -355,8 +355,9 @@ No cell stands in a gap.
 Its clock tree (run 34, on run 30's views) stopped in the tree step's
 detailed placement: four repair buffers on long wires (``wire20115``,
 ``wire20120``, ``wire20126``, ``wire20129``, BUFx6f and BUFx16f) were put
-over the middle of banks 0, 1 and 2, about 35 to 55 um from the nearest
-row, beyond the placer's reach of 100 rows (DPL-0034, DPL-0036). With soft
+over banks 0, 1 and 2 and in gap 0, 34 um or more above or below the
+nearest open row, beyond the placer's reach of 100 rows (27 um; DPL-0034,
+DPL-0036). With soft
 gap blockages such buffers went into the gaps. The next step is to keep
 the long-wire repair's buffers off the banks (or give that placement a
 longer reach); the slice's global route on the new outline has not run.
