@@ -263,6 +263,8 @@ check-exceptions:
 # The two revisions of a level are signed off side by side, the banks
 # first, since the slice's levels check reads the bank's report.
 SIGNOFF_THREADS ?= 7
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS   ?=
 
 signoff:
 	$(MAKE) bank slice
@@ -274,7 +276,7 @@ signoff:
 	exit $$status
 
 signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 SPARSE_BANK_OUT  := build/flow/results/asap7/dir_bank/sparse
 SPARSE_SLICE_OUT := build/flow/results/asap7/dir_slice/sparse

@@ -254,6 +254,8 @@ def main():
     parser.add_argument("--dry", action="store_true", help="only say whether the stage would run")
     parser.add_argument("--restamp", metavar="REASON",
                         help="record the present inputs for the stage's existing result without running it")
+    parser.add_argument("--resume", nargs=2, metavar=("STEPS", "REASON"),
+                        help="take the stage's first STEPS runs as done with the present inputs (an interrupted stage)")
     args, rest = parser.parse_known_args()
     make_args = [arg for arg in rest if arg != "--"]
     if any("=" not in arg for arg in make_args):
@@ -359,10 +361,30 @@ def main():
             shutil.copy2(source / name, results / name)
     runs = targets if not targets or isinstance(targets[0], list) else [targets]
     logs = WORK / "logs" / "asap7" / args.level / args.variant
-    for run in runs:
+    # Each run of a stage leaves a stamp of its own, so that a stage that
+    # was stopped (a session's end) goes on from the run that did not
+    # finish rather than from its first. A run's stamp holds the stage's
+    # digest, and the runs are repeatable at a pinned thread count, so the
+    # result is the one that an unbroken stage gives. --resume takes runs
+    # that finished before their stamps existed as done, and logs why.
+    def step_stamp(number):
+        return stamps / f"{args.stage}.run{number}.sha"
+    if args.resume:
+        done, reason = int(args.resume[0]), args.resume[1]
+        if not 0 < done < len(runs):
+            parser.error(f"--resume takes 1 to {len(runs) - 1} of the stage's {len(runs)} runs")
+        for number in range(done):
+            step_stamp(number).write_text(digest + "\n")
+        with open(stamps / "restamped.log", "a") as log:
+            log.write(f"{args.stage} runs 0-{done - 1}\t{digest}\t{reason}\n")
+    for number, run in enumerate(runs):
+        if step_stamp(number).exists() and step_stamp(number).read_text().strip() == digest:
+            print(f"flow_stage: run {number} of {args.level} {args.stage} ({args.variant}) is done:", " ".join(run))
+            continue
         command = base + run
         print("flow_stage:", " ".join(command), flush=True)
         if subprocess.run(command, cwd=os.environ["FLOW_HOME"]).returncode == 0:
+            step_stamp(number).write_text(digest + "\n")
             continue
         stem = next((a.split("=", 1)[1] for a in run if a.startswith("RUN_LOG_NAME_STEM=")), None)
         log = logs / f"{stem}.log" if stem else None
@@ -374,6 +396,7 @@ def main():
         print(f"flow_stage: the round stopped on {NO_ACCESS}; again with every net routed anew:",
               " ".join(command), flush=True)
         subprocess.run(command, cwd=os.environ["FLOW_HOME"], check=True)
+        step_stamp(number).write_text(digest + "\n")
     if not (results / result).exists():
         sys.exit(f"flow_stage: {args.level} {args.stage} left no {result}")
     if args.stage == "route":
