@@ -117,6 +117,13 @@ REVISION_COPIES = {
     "dir_slice": [("6_final.odb", "5_route.odb"), ("6_final.sdc", "5_route.sdc")],
 }
 REVISIONS = ("sparse",)
+
+# The GDS merge reads the final DEF with every LEF in the DEF's folder
+# besides the flow's own list, so the routed bank's abstract that
+# slice_bank_views.tcl copies into the results for the global route and
+# the ECO stage (whose databases then hold it) would be read twice
+# ("Duplicate MACRO name: dir_bank", run 58). The finish removes it.
+FINISH_STRAYS = {"dir_slice": ["dir_bank_views.lef"]}
 REVISION_STAGES = ("finish", "views")
 
 ORDER = list(STAGES)
@@ -359,6 +366,9 @@ def main():
         results.mkdir(parents=True, exist_ok=True)
         for name in VARIANT_FROM[args.variant][1]:
             shutil.copy2(source / name, results / name)
+    if args.stage == "finish":
+        for name in FINISH_STRAYS.get(args.level, []):
+            (results / name).unlink(missing_ok=True)
     runs = targets if not targets or isinstance(targets[0], list) else [targets]
     logs = WORK / "logs" / "asap7" / args.level / args.variant
     # Each run of a stage leaves a stamp of its own, so that a stage that
