@@ -162,6 +162,9 @@ def level_inputs(level, stage, settings):
     # The slice's GDS takes in the routed bank's.
     if ORDER.index(stage) >= ORDER.index("finish"):
         files.append(results / "6_final.gds")
+    # Only the slice's own views read the bank's typical view.
+    if stage == "views":
+        files.append(bank / "dir_bank_typical.lib")
     return files
 
 
@@ -200,7 +203,7 @@ def files_under(folder, patterns):
 # which records them for placement and routing.
 SECTION_FIRST = {"floorplan": "floorplan", "placement": "global_place", "routing": "floorplan",
                  "detailed placement": "place", "clock tree": "cts", "global route": "grt",
-                 "detailed route": "route", "eco": "eco", "finish": "finish"}
+                 "detailed route": "route", "eco": "eco", "finish": "finish", "views": "views"}
 LATE_STAGES = ["cts", "grt", "route", "eco", "finish", "views"]
 SCRIPT = re.compile(r"(?:\$\(FLOW_SCRIPTS\)|\$::env\(FLOW_SCRIPTS\))/([\w.]+\.tcl)")
 

@@ -203,3 +203,9 @@ export ECO_ROUTE_LAYERS_TCL = $(FLOW_SCRIPTS)/slice_eco_pre.tcl
 # The banks' layout in the slice's GDS is the routed bank's own; the
 # register files are the kit's abstracts (GDS_ALLOW_EMPTY above).
 export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/dir_bank/$(BANK_VARIANT)/6_final.gds
+# ---- views ---------------------------------------------------------
+
+# The slice's own timing views for chip integration, one corner a
+# session, with the banks' views of the same corner. The typical corner
+# is written only here.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib $(BANK_RESULTS)/dir_bank_typical.lib
