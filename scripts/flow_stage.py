@@ -321,6 +321,11 @@ def main():
     targets, result = STAGES[args.stage]
     if args.stage == "sparse_eco" and args.level == "dir_slice":
         targets = SLICE_SPARSE_TARGETS
+    # The slice shares no layer with a level above, so its views keep the
+    # abstract as written; abstract_layers.tcl would only return, which a
+    # script that the flow's run target executes may not do at its top.
+    if args.stage == "views" and args.level == "dir_slice":
+        targets = [run for run in targets if f"RUN_SCRIPT={ABSTRACT_LAYERS}" not in run]
     settings_text = " ".join(sorted(arg for arg in make_args if not arg.startswith("NUM_CORES=")))
     digest = hashlib.sha256((previous + digest_files(inputs, args.stage) + settings_text + repr(targets)).encode()).hexdigest()
 
