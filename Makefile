@@ -12,7 +12,7 @@ SLICE_OUT  := build/flow/results/asap7/dir_slice/base
 
 .PHONY: ci bench cases model lint docs \
         bank-synth bank-floorplan bank-gp bank-place bank-abstract bank-cts bank-grt bank-route bank-eco bank-finish bank-views bank bank-two-rows slice-views \
-        slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-eco slice-fix slice-finish slice \
+        slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-eco slice-finish slice \
         check-floorplan four-state bank-scan-shift scan-shift early signoff handoff clean
 
 # ---- verification --------------------------------------------------
@@ -109,9 +109,7 @@ slice-route: slice-grt
 	$(STAGE) dir_slice route $(FLOW_ARGS)
 slice-eco: slice-route
 	$(STAGE) dir_slice eco $(FLOW_ARGS)
-slice-fix: slice-eco
-	$(STAGE) dir_slice fix $(FLOW_ARGS)
-slice-finish: slice-fix
+slice-finish: slice-eco
 	$(STAGE) dir_slice finish $(FLOW_ARGS)
 slice: slice-finish
 slice-views: slice-finish

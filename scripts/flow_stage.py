@@ -36,13 +36,6 @@ ECO_EXTRACT = ROOT / "flow" / "scripts" / "eco_extract.tcl"
 ECO_ROUTE = ROOT / "flow" / "scripts" / "eco_route.tcl"
 ROUTED_COPY = ("5_route.odb", "5_route_drt.odb")
 
-# The slice's last repairs (slice_fix.tcl, the stage "fix") read the ECO
-# stage's result, which the ECO stage keeps under its own name, since
-# the fix stage leaves 5_route.odb in its turn.
-SLICE_FIX = ROOT / "flow" / "scripts" / "slice_fix.tcl"
-ECO_COPY = ("5_route.odb", "5_eco.odb")
-FIX_RUN = ["ECO_ROUND=fix", "ECO_SOURCE=5_eco.odb", "ECO_SPEF=5_6_fix.spef"]
-
 # A round whose detailed route stops on a pin without an access point
 # (DRT-1231) runs once more with every net routed again from its guides
 # (eco_reroute_all.tcl says why).
@@ -75,8 +68,6 @@ STAGES = {
                       ["run", f"RUN_SCRIPT={ECO_ROUTE}", "RUN_LOG_NAME_STEM=5_4_eco", *ECO_ROUNDS[0]],
                       ["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_5_eco_extract", *ECO_ROUNDS[1]],
                       ["run", f"RUN_SCRIPT={ECO_ROUTE}", "RUN_LOG_NAME_STEM=5_5_eco", *ECO_ROUNDS[1]]], "5_route.odb"),
-    "fix":          ([["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_6_fix_extract", *FIX_RUN],
-                      ["run", f"RUN_SCRIPT={SLICE_FIX}", "RUN_LOG_NAME_STEM=5_6_fix", *FIX_RUN]], "5_route.odb"),
     "finish":       (["do-finish", "do-gds"], "6_final.gds"),
     "views":        ([["do-generate_abstract", "CORNERS=slow", "ABSTRACT_SOURCE=6_final"],
                       ["do-generate_abstract", "CORNERS=typical", "ABSTRACT_SOURCE=6_final"],
@@ -137,8 +128,8 @@ REVISION_STAGES = ("finish", "views")
 
 ORDER = list(STAGES)
 
-# Stages that a level does not have: the bank's finish follows its ECO.
-LEVEL_STAGES = {"dir_bank": [stage for stage in ORDER if stage != "fix"], "dir_slice": ORDER}
+# Both levels have every stage.
+LEVEL_STAGES = {"dir_bank": ORDER, "dir_slice": ORDER}
 
 # A stage that needs the result of another than the one before it.
 AFTER = {"abstract": "place", "cts": "place"}
@@ -215,8 +206,8 @@ def files_under(folder, patterns):
 # which records them for placement and routing.
 SECTION_FIRST = {"floorplan": "floorplan", "placement": "global_place", "routing": "floorplan",
                  "detailed placement": "place", "clock tree": "cts", "global route": "grt",
-                 "detailed route": "route", "eco": "eco", "fix": "fix", "finish": "finish", "views": "views"}
-LATE_STAGES = ["cts", "grt", "route", "eco", "fix", "finish", "views"]
+                 "detailed route": "route", "eco": "eco", "finish": "finish", "views": "views"}
+LATE_STAGES = ["cts", "grt", "route", "eco", "finish", "views"]
 SCRIPT = re.compile(r"(?:\$\(FLOW_SCRIPTS\)|\$::env\(FLOW_SCRIPTS\))/([\w.]+\.tcl)")
 
 
@@ -259,8 +250,6 @@ def stage_inputs(level, stage):
         scripts += [ABSTRACT_LAYERS, ROOT / "flow" / "scripts" / "macro_row_line.tcl"]
     if stage == "eco":
         scripts += [ECO_EXTRACT, ECO_ROUTE, ECO_REROUTE]
-    if stage == "fix":
-        scripts += [ECO_EXTRACT, SLICE_FIX, ECO_REROUTE]
     if stage == "sparse_eco" and level == "dir_slice":
         return config + constraints
     if stage == "sparse_eco":
@@ -381,8 +370,6 @@ def main():
 
     if args.stage == "eco" and not (results / ROUTED_COPY[1]).exists():
         sys.exit(f"flow_stage: {args.level} has no {ROUTED_COPY[1]}; run its route stage again")
-    if args.stage == "fix" and not (results / ECO_COPY[1]).exists():
-        sys.exit(f"flow_stage: {args.level} has no {ECO_COPY[1]}; run its eco stage again")
     if args.stage == "sparse_eco":
         source = WORK / "results" / "asap7" / args.level / "base"
         results.mkdir(parents=True, exist_ok=True)
@@ -425,7 +412,7 @@ def main():
             continue
         stem = next((a.split("=", 1)[1] for a in run if a.startswith("RUN_LOG_NAME_STEM=")), None)
         log = logs / f"{stem}.log" if stem else None
-        if ((f"RUN_SCRIPT={ECO_ROUTE}" not in run and f"RUN_SCRIPT={SLICE_FIX}" not in run)
+        if (f"RUN_SCRIPT={ECO_ROUTE}" not in run
                 or "ECO_REROUTE_ALL=1" in command
                 or not log or not log.is_file() or NO_ACCESS not in log.read_text(errors="replace")):
             sys.exit(f"flow_stage: {args.level} {args.stage} ({args.variant}) failed: {' '.join(run)}")
@@ -439,8 +426,6 @@ def main():
         sys.exit(f"flow_stage: {args.level} {args.stage} left no {result}")
     if args.stage == "route":
         shutil.copy2(results / ROUTED_COPY[0], results / ROUTED_COPY[1])
-    if args.stage == "eco":
-        shutil.copy2(results / ECO_COPY[0], results / ECO_COPY[1])
 
     # The abstract and the views are written to one set of names, so each
     # keeps a copy of its own that the level above reads.

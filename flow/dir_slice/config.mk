@@ -177,6 +177,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_end.tcl
 
 # ---- detailed route ------------------------------------------------
 
+# The route stops if the trunk's rule would draw a width that the kit's
+# deck or the rect-only layers forbid (slice_trunk_rule.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_trunk_rule.tcl
 
 # ---- routing -------------------------------------------------------
@@ -187,9 +189,11 @@ export MAX_ROUTING_LAYER = M7
 # ---- eco -----------------------------------------------------------
 
 # The routed database's last repairs (eco_route.tcl) time it on
-# parasitics extracted from its wires, with a small margin at each check
-# for sign-off's own extraction.
-export ECO_SETUP_MARGIN = 5
+# parasitics extracted from its wires. Hold keeps a small margin for
+# sign-off's own extraction; setup keeps 10 ps, since the ECO's setup
+# repair is the slice's last and run 58's finish read +3.0 ps where
+# sign-off read -17.1 ps.
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 5
 
 # The changed nets are routed globally with the layer above M7 named, as
@@ -198,19 +202,18 @@ export ECO_HOLD_MARGIN  = 5
 # guides (slice_eco_pre.tcl says why).
 export ECO_ROUTE_LAYERS_TCL = $(FLOW_SCRIPTS)/slice_eco_pre.tcl
 
-# ---- fix -----------------------------------------------------------
-
-# The slice's last repairs on the ECO stage's result (slice_fix.tcl says
-# what each mends). Loads over 90% of the slew limit on nets across the
-# bank row take a buffer at the middle of their channel, in a gap of
-# four rows opened in the channel's blockage; repair_design keeps the
-# same 10% margin on slew and capacitance, and setup is repaired to
-# 10 ps for sign-off's own extraction (run 58 read 1.4 ps apart).
-export FIX_SLEW_LIMIT   = 288
-export FIX_SLEW_MARGIN  = 10
-export FIX_GAP_ROWS     = 4
-export FIX_BUFFER       = BUFx12f_ASAP7_75t_R
-export FIX_SETUP_MARGIN = 10
+# The slice's own repairs in each round before the stock ones
+# (slice_eco_repair.tcl says what each mends): the SDC read again on the
+# routed wires, and in the first round a buffer at the middle of its
+# channel for each net across the bank row with a load over 90% of the
+# slew limit, in a gap of four rows opened in that channel's blockage;
+# then repair_design with buffers and sizes free, at a 10% margin on
+# slew and capacitance.
+export ECO_REPAIR_TCL           = $(FLOW_SCRIPTS)/slice_eco_repair.tcl
+export SLICE_CHANNEL_SLEW_LIMIT = 288
+export SLICE_CHANNEL_GAP_ROWS   = 4
+export SLICE_CHANNEL_BUFFER     = BUFx12f_ASAP7_75t_R
+export ECO_SLEW_MARGIN          = 10
 
 # ---- finish --------------------------------------------------------
 

@@ -103,6 +103,13 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
 }
 global_route -start_incremental
 
+# A level's own repairs before the stock ones (ECO_REPAIR_TCL), after the
+# incremental global route has started, so that the nets they create get
+# guides; the slice's are in slice_eco_repair.tcl.
+if {[env_var_exists_and_non_empty ECO_REPAIR_TCL]} {
+  source $::env(ECO_REPAIR_TCL)
+}
+
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

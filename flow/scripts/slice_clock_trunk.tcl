@@ -207,7 +207,33 @@ foreach inst [$block getInsts] {
 set trunk_nets [lmap net [$block getNets] {
   expr {[string match clktrunknet_* [$net getName]] ? [$net getName] : [continue]}
 }]
+# The trunk's long runs lie on M6 and M7. They are drawn at three times
+# the minimum width with double spacing, which the tree is built,
+# balanced and globally routed on, and which the detailed route draws:
+# the kit's deck forbids a width that is an even multiple of the
+# minimum on these layers (M6.W.3 and M7.W.3; double width left six
+# markers in run 58), and narrowing the wires after the tree had been
+# balanced on them unbalanced it (the trunk at the default width read
+# setup -72 ps and hold -98 ps at the global route in run 54, and M6
+# narrowed after the ECO stage read setup -163.6 ps in run 59). On M2
+# to M5, where a wide wire meets via landings of the default width as L
+# and T shapes that the rect-only layers forbid (83 violations in run
+# 51), the rule keeps each layer's own width and spacing.
 create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set ::slice_trunk_layers {M6 M7}
+foreach layer [[ord::get_db_tech] getLayers] {
+  set rule [$trunk_rule getLayerRule $layer]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  if {[$layer getName] in $::slice_trunk_layers} {
+    $rule setWidth [expr {3 * [$layer getWidth]}]
+  } else {
+    $rule setWidth [$layer getWidth]
+    $rule setSpacing [$layer getSpacing]
+  }
+}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

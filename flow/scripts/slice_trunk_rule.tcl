@@ -1,32 +1,38 @@
 # ------------------------------------------------------------------
-# slice_trunk_rule.tcl   trunk rule kept wide on M6 and M7 only
+# slice_trunk_rule.tcl   the trunk rule's widths before detailed routing
 # ------------------------------------------------------------------
 
-# Every ASAP7 routing layer is rect-only. The trunk's rule of double
-# width and spacing left 83 violations on the trunk nets alone in the
-# detailed route of run 51: L and T shapes where a wide wire met a via
-# landing on M2, M4 and M5, and M4 spacing to the VSS rails. Without the
-# rule, the tree at global route read setup -72 ps and hold -98 ps
-# (run 54), since the tree is built and balanced on the wide wires. So
-# the rule stays through the tree and global route, and before detailed
-# routing it keeps double width and spacing on M6 and M7 only, where
-# the trunk's long runs lie and run 51 had no violation.
+# The trunk's rule is set once, where the trunk is drawn
+# (slice_clock_trunk.tcl): three times the minimum width and double
+# spacing on M6 and M7, each layer's own width and spacing below. The
+# tree is built and balanced on those widths, so nothing may change them
+# before the detailed route draws them. This hook stops the route stage
+# if the rule draws, on any routing layer, a width that is an even
+# multiple of the layer's minimum (the kit's M4.W.3 to M7.W.3), or a
+# wide wire below M6 (L and T shapes at via landings, run 51).
 
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
   error "slice_trunk_rule: the block has no clock_trunk rule"
 }
-set narrowed {}
+set widths {}
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING" || [$layer getName] in {M1 M6 M7 M8 M9 Pad}} {
+  if {[$layer getType] ne "ROUTING"} {
     continue
   }
   set rule [$trunk_rule getLayerRule $layer]
   if {$rule eq "NULL"} {
     continue
   }
-  $rule setWidth [$layer getWidth]
-  $rule setSpacing [$layer getSpacing]
-  lappend narrowed [$layer getName]
+  set name [$layer getName]
+  set width [$rule getWidth]
+  set minimum [$layer getWidth]
+  if {$width % $minimum == 0 && ($width / $minimum) % 2 == 0} {
+    error "slice_trunk_rule: the trunk rule draws $name at $width, an even multiple of its minimum $minimum"
+  }
+  if {$name ni {M6 M7} && $width != $minimum} {
+    error "slice_trunk_rule: the trunk rule draws $name at $width, wider than its minimum $minimum"
+  }
+  lappend widths "$name $width"
 }
-puts "Trunk rule at the default width and spacing on: $narrowed"
+puts "Trunk rule widths (database units): [join $widths {, }]"
