@@ -177,8 +177,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_end.tcl
 
 # ---- detailed route ------------------------------------------------
 
-# The route stops if the trunk's rule would draw a width that the kit's
-# deck or the rect-only layers forbid (slice_trunk_rule.tcl).
+# The trunk's rule returns to each layer's own width below M6, and the
+# route stops if it would draw a width that the kit's deck forbids
+# (slice_trunk_rule.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_trunk_rule.tcl
 
 # ---- routing -------------------------------------------------------

@@ -207,32 +207,30 @@ foreach inst [$block getInsts] {
 set trunk_nets [lmap net [$block getNets] {
   expr {[string match clktrunknet_* [$net getName]] ? [$net getName] : [continue]}
 }]
-# The trunk's long runs lie on M6 and M7. They are drawn at three times
-# the minimum width with double spacing, which the tree is built,
-# balanced and globally routed on, and which the detailed route draws:
-# the kit's deck forbids a width that is an even multiple of the
-# minimum on these layers (M6.W.3 and M7.W.3; double width left six
-# markers in run 58), and narrowing the wires after the tree had been
-# balanced on them unbalanced it (the trunk at the default width read
-# setup -72 ps and hold -98 ps at the global route in run 54, and M6
-# narrowed after the ECO stage read setup -163.6 ps in run 59). On M2
-# to M5, where a wide wire meets via landings of the default width as L
-# and T shapes that the rect-only layers forbid (83 violations in run
-# 51), the rule keeps each layer's own width and spacing.
+# The trunk's long runs lie on M6 and M7, where the rule draws three
+# times the minimum width with double spacing from the tree on: the
+# kit's deck forbids a width that is an even multiple of the minimum on
+# these layers (M6.W.3 and M7.W.3; double width left six markers in run
+# 58), and narrowing them after the tree and the ECO stage had been
+# timed on the wide wires read setup -163.6 ps in run 59. The tree
+# builder's wire model is M5 at the rule's M5 width (clock_tree_pre.tcl),
+# so the rule keeps double width and spacing on M2 to M5 through the
+# tree and the global route: at M5's own width the tree came out about
+# 100 ps later and read setup -72 ps and hold -98 ps at the global route
+# (run 54; run 60's first tree, with M2 to M5 at their own width, came
+# out as run 54's, bank pins at 554.5 to 556.3 ps, and was stopped in
+# its global route). Before the detailed route slice_trunk_rule.tcl returns M2
+# to M5 to their own width and spacing (L and T shapes at via landings
+# on the rect-only layers, 83 violations in run 51).
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-set ::slice_trunk_layers {M6 M7}
-foreach layer [[ord::get_db_tech] getLayers] {
+foreach name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
   set rule [$trunk_rule getLayerRule $layer]
   if {$rule eq "NULL"} {
-    continue
+    error "slice_clock_trunk: the clock_trunk rule has no $name entry"
   }
-  if {[$layer getName] in $::slice_trunk_layers} {
-    $rule setWidth [expr {3 * [$layer getWidth]}]
-  } else {
-    $rule setWidth [$layer getWidth]
-    $rule setSpacing [$layer getSpacing]
-  }
+  $rule setWidth [expr {3 * [$layer getWidth]}]
 }
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name

@@ -173,12 +173,12 @@ parasitics. If a round's router stops on a pin without an access point
 (DRT-1231, seen on the slice's routed database of run 39 and the balanced
 bank of run 50), the round runs once more with every net routed again from
 its guides (`flow/scripts/eco_reroute_all.tcl`); the slice's first round
-always does so (run 43, 1 h 41 min on 12 threads). The slice then has a
-stage `fix` (`make slice-fix`) on the ECO stage's result: it buffers the
-nets that cross the bank row at the middle of their channel, repairs slew
-with sizes and buffers free, reads the SDC again on the routed wires for
-the port budgets' reference register and repairs setup, and routes the
-changed nets in the same way (`flow/scripts/slice_fix.tcl`). Where an input changes
+always does so (run 43, 1 h 41 min on 12 threads). In each of the
+slice's rounds, before the stock repairs, `flow/scripts/slice_eco_repair.tcl`
+reads the SDC again on the routed wires, so that the ports' budgets count
+from the reference register as the routed clock places it, and repairs
+slew with sizes and buffers free; its first round also buffers the nets
+that cross the bank row at the middle of their channel. Where an input changes
 in a way that cannot alter a stage's result (a comment, a hook left unset),
 `scripts/flow_stage.py --restamp REASON` records the present inputs for the
 existing result and logs the reason beside the stamps; the base bank's
