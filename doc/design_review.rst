@@ -387,8 +387,11 @@ the testbench's run list.
        violations below M6 (run 51). The routed slice's sign-off (run 58)
        read port-register skew of 25.0 ps at SS, 18.8 ps at TT and 17.1 ps
        at FF, clock slew 26.1 ps and hold +4.0 ps, and its clocks check
-       passed; the M6 double width broke M6.W.3 in 6 places, which the fix
-       stage narrows (run 59). Open until the routed slice is signed off.
+       passed; the M6 double width broke M6.W.3 in 6 places. Narrowing it
+       after the tree unbalanced the tree (run 59), so the rule draws M6
+       and M7 at three times the minimum from the tree on (run 60, whose
+       tree and global route repeat run 49's). Open until the routed slice
+       is signed off.
      - trial on run 46 (``runs/slice_clock_trunk.rst``); run 49 (tree and
        global route); runs 51, 54 and 56; sign-off's clocks and slack
        checks, run 58
@@ -425,9 +428,11 @@ the testbench's run list.
        against the second round's +2.9 ps, within the record tolerance; what
        sign-off still reads there (22 slew misses on nets through the
        channels, a port path at -17.1 ps) no footprint-bound repair can
-       reach, and the fix stage takes it on (run 59, not yet signed off).
+       reach. A stage of its own after the ECO took it on (run 59) and
+       had no second round on its own wires; its repairs now run inside
+       the slice's two ECO rounds (run 60, not yet through them).
      - bank runs 47 and 47b (``runs/bank_closure.rst``); slice runs 57 and
-       58 (``runs/slice_clock_trunk.rst`` section 10); run 59
+       58 (``runs/slice_clock_trunk.rst`` section 10); runs 59 and 60
    * - DR-43
      - The plan reserves room and about 150 ps of setup margin at the victim
        selector for the late change, but no flow setting reserved the room,

@@ -47,8 +47,8 @@ read of ``BANK_CTRL`` after reset. The two revisions are listed below.
    Hand-off folder         ``build/handoff/base/``           ``build/handoff/sparse/``
    Bank built              run 47                            run 47e, the ECO of run 47
    Bank signed off         run 47b                           run 47e
-   Slice built             run 58 (run 59's fix stage        run 58, the base slice's layout
-                           routing)                          with the ECO bank
+   Slice built             run 58 (run 60 rebuilding)        run 58, the base slice's layout
+                                                             with the ECO bank
    Slice signed off        not yet (run 58 fails)            not yet (run 58 fails)
    ======================  ================================  ================================
 

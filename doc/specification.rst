@@ -889,8 +889,11 @@ them.
 The top's trunk is drawn by the flow (``slice_clock_trunk.tcl``). A
 BUFx12 at the west pin drives four stages of about 105 um along the north
 spine to the middle of the slice. From there equal runs of matched BUFx12
-buffers, on a rule of double width and spacing (kept on M6 and M7 in the
-detailed route, since every layer is rect-only), reach a point above each
+buffers, on a rule of double spacing, with three times the minimum
+width on M6 and M7 (an odd multiple, which the kit's width rules on
+those layers require) and double width below them until the detailed
+route, which draws them at each layer's own width since every layer is
+rect-only, reach a point above each
 bank's clock pin, at a quarter and three quarters of each half. Each point
 drives the bank's tap and one spine buffer, which feeds the taps of the
 spine quarters above and below that bank. The spines are cut in quarters

@@ -99,3 +99,29 @@ The same holds for the sparse-victim revision made on run 47
 comments. A rebuild of the base bank from its route on the committed
 scripts, compared with run 47's GDS, has not been run; that the stamps
 were written without it is listed here for that reason.
+
+4. Run 60, the bank rebuilt from the committed files
+====================================================
+
+The build folder of the earlier runs was lost with the machine that held
+it, and run 60 built the bank again from an empty build folder on commit
+37160a5, from synthesis to its views, on 9 threads (run 47's ECO rounds
+ran on 4). The stages took 7 minutes to the abstract and 1 h 54 min from
+the clock tree to the views. The ECO stage, whose script had gained the
+``ECO_REPAIR_TCL`` hook (unset for the bank) since run 47, read the same
+figures as run 47 at every step::
+
+    ECO round 1 before, routed parasitics: setup -24.2 ps, hold -3.1 ps, 11 slew and 0 capacitance misses
+    ECO round 1 after repairs, new nets unrouted: setup 15.4 ps, hold 10.0 ps, 0 slew and 0 capacitance misses
+    ECO round 1: 454 nets to route again
+    ECO round 2 before, routed parasitics: setup -6.6 ps, hold 9.3 ps, 0 slew and 0 capacitance misses
+    ECO round 2 after repairs, new nets unrouted: setup 15.9 ps, hold 10.0 ps, 0 slew and 0 capacitance misses
+    ECO round 2: 40 nets to route again
+
+and the finish's report read +16.64 ps, as run 47's did (table of
+section 1). The committed scripts therefore give run 47's bank, at a
+thread count other than run 47's; the comparison is of these figures, as
+run 47's GDS was lost with the machine, so the GDS itself has not been
+compared. The stamps that section 3 lists as written without a rerun do
+not apply to run 60, whose every stage ran. Its sign-off had not been run
+when this was written.

@@ -10,7 +10,9 @@ branch point over a gap, one stage of 106 um beyond it) reaches a point
 above each bank's clock pin, at x = 102.25, 314.60, 526.96 and 739.31 um,
 the quarter and three-quarter points of each half. The runs take twice
 the width and spacing of the layers (``clock_trunk``), on M6 and M7 only
-in the detailed route (section 9). Each point drives
+in the detailed route (section 9); since run 60 the rule draws M6 and M7
+at three times the minimum width with double spacing (section 12). Each
+point drives
 the bank's tap, beside the bank pin, and one spine buffer, which drives
 the taps of the spine quarters above and below the bank, the south ones
 across the bank on M7. Every trunk and tap buffer is held in place once
@@ -441,3 +443,50 @@ each bank and tap, and to meet M6.W.3 with a width that is an odd
 multiple of the minimum (three times) rather than the minimum, if the
 narrowing is the cause.
 
+
+12. Run 60, the slice rebuilt
+=============================
+
+The build folder of the earlier runs was lost with the machine that held
+it, run 59's databases among them, so its trunk arrivals could not be
+read against run 58's as section 11 planned. Run 60 builds both levels
+again from an empty folder on commits 37160a5 and 5ae258e, which take
+the records' reading of runs 54 and 59 into the flow:
+
+* The tree is balanced on the trunk's wires as the tree builder models
+  them, and a later change of width unbalances it: at the default width
+  the tree came out about 100 ps later (run 54), and M6 narrowed after
+  the ECO stage read setup -163.6 ps (run 59). The trunk's rule now
+  draws M6 and M7 at three times the minimum width from the tree on (an
+  odd multiple, which M6.W.3 and M7.W.3 allow), and nothing narrows them
+  afterwards; ``slice_trunk_rule.tcl`` returns the layers below M6 to
+  their own width before the detailed route, as before, and stops the
+  route if the rule would draw an even multiple on any layer. It was
+  seen stopping on run 60's tree with M6 set to double width.
+* The fix stage is gone, and its repairs run inside the ECO stage's
+  rounds (``slice_eco_repair.tcl``, through the ``ECO_REPAIR_TCL`` hook
+  of ``eco_route.tcl``): the unused abstract removed and the SDC read
+  again on the routed wires in each round, the channel buffers in the
+  first round, and repair_design with sizes and buffers free in each.
+  The first round routes every net again in any case, so the channel
+  buffers cost no route of their own (run 59's fix stage had fallen
+  back to routing every net, 1 h 32 min), and the second round repairs
+  on the extraction of the first one's new wires, which the fix stage
+  never had. The slice's ECO setup margin is 10 ps.
+
+The first tree of run 60 kept M2 to M5 at their own width from the
+start and came out exactly as run 54's (bank clock pins at 554.5 to
+556.3 ps, 600 hold buffers, setup +0.53 ps): the tree builder's wire
+model is M5 (``clock_tree_pre.tcl``) at the rule's M5 width, so the
+trunk's M6 and M7 widths do not enter the tree at all. It was stopped in
+its global route, and the rule keeps double width on M2 to M5 through
+the tree and the global route again. The second tree repeats run 49's:
+bank clock pins at 456.3 to 457.3 ps, the register files at 735.2 to
+739.1 ps, 1,161 hold buffers, setup +0.59 ps and hold at its 10 ps
+margin. The global route has no overflow (14.23% of the derated
+resources, 936,235 um); its repair_design inserted 814 buffers in 466
+nets, and its setup repair took -173.3 ps (145 endpoints, the worst at
+the enable of ``u_dispatch.g_buffer[0].u_snoop_buffer.g_entry[0]``'s
+clock gate) to +0.16 ps with one hold buffer, run 56's figures. The
+global route's estimate does not show the wider M6 and M7 either; the
+ECO stage's extraction is the first reading of them.

@@ -57,16 +57,22 @@ nets that cross the bank row through the 10 um channels between banks on
 104 um of M3 (slew), port budgets whose reference register the flow chose
 before the routed wires (setup), the placed bank's abstract left in the
 database as an unused library (macros) and the trunk's double width on M6
-(M6.W.3). A stage of its own between the ECO stage and the finish
-(`make slice-fix`, `flow/scripts/slice_fix.tcl`) takes on all four on
-the ECO's result. Its first run (run 59) routed clean, but the finish's
-report then read setup -163.6 ps, 5 hold and 29 slew misses, worse than
-run 58; the cause is not yet found, and the first suspect is the stage's
-narrowing of the trunk's M6 wires after the parasitics that it timed on
-were extracted (`runs/slice_clock_trunk.rst` section 11). The flow as
-committed therefore builds run 59's slice, which is not signed off; the
-slice's record of sign-off stays run 58. `signoff/pending` lists each
-open item with its figure and cause.
+(M6.W.3). A stage of its own after the ECO stage took on all four
+(run 59): it routed clean, but its finish read setup -163.6 ps, 5 hold
+and 29 slew misses, worse than run 58, after it had narrowed the trunk's
+M6 wires that the tree was balanced on (`runs/slice_clock_trunk.rst`
+section 11). The flow now draws the trunk's M6 and M7 at three times the
+minimum width from the tree on, an odd multiple that M6.W.3 allows, and
+the stage is gone: its repairs run in the ECO stage's rounds
+(`flow/scripts/slice_eco_repair.tcl`), whose first round routes every
+net in any case. Run 60 builds both levels with these changes from an
+empty build folder (the earlier one was lost with its machine): the bank
+repeats run 47's figures at every step (`runs/bank_closure.rst` section
+4), and the slice's tree and global route repeat run 49's
+(`runs/slice_clock_trunk.rst` section 12). The slice's ECO stage, finish
+and sign-off have not yet run on it, so its record of sign-off stays run
+58, and `signoff/pending` lists each open item with its figure and
+cause.
 
 The sparse-victim revision (section 17 of the specification) is made by
 patches in `eco/` that `make eco-source` applies to a copy, so that the
@@ -88,15 +94,14 @@ grounds in the specification (reset, clocking and modes);
 and the scan shift simulation assert the tester rule that the multicycle
 on `scan_en` and `test_mode` rests on.
 
-Known weaknesses, besides the misses above: the slice's ECO route and its
-fix stage stop on DRT-1231 at scan-enable pins that no repair touched, and
-the fallback then routes every net again (about an hour on 14 threads
-each time); each ECO round's detailed route goes over the whole bank
+Known weaknesses, besides the misses above: the slice's second ECO
+round stops on DRT-1231 at a scan-enable pin that no repair touched, and
+the fallback then routes every net again (about an hour on 14 threads); each ECO round's detailed route goes over the whole bank
 although it routes few nets; a stage's digest includes its run targets
 with absolute script paths, so the build cache serves only a checkout at
 the path that built it, and a checkout elsewhere runs the ECO stages
-again; the fix stage opens a gap of four rows in one channel's blockage
-for its buffers, so that channel is no longer wholly free of cells; the
+again; the slice's first ECO round opens a gap of four rows in one
+channel's blockage for its buffers, so that channel is no longer wholly free of cells; the
 sign-off IR check loads a hardened bank at the middle of each supply pin,
 which the top's strap positions follow; the slice's own abstract leaves
 its 1.08 um core margin unobstructed, so the integration notes ask the
@@ -106,8 +111,9 @@ the sparse victim choice; two mutants survive the ECO revision's bench
 port; three survive the base slice's draw (a conflict-queue address bit,
 a busy-table comparison in bank 3, and the test-mode reset bypass), and
 no case for them has been added, since the base testbench is frozen; the balanced bank tree has not been through
-its ECO stage; the base bank's stamps were written again without a rerun,
-so that the committed scripts reproduce run 47 exactly is not shown; the
+its ECO stage; that the committed scripts reproduce run 47's bank is
+shown by run 60's figures, not by a comparison of the GDS, since run
+47's was lost with its machine; the
 second legalization that moved run 16's cells 9.9 um on average is not
 explained; the test-mode reset bypass has no hold check, for which the
 tester rule stands in; and the contention case for MC-2 has never been
