@@ -536,6 +536,24 @@ core.
      - --
      - --
      - run 58's ECO result through ``slice_fix.tcl``: -18.5 ps and 22 slew misses with the SDC read on the routed wires; 21 channel buffers, repair_design and setup repair leave 2 slew misses on unrouted nets, 55 cells added, 37 resized; its route stopped on DRT-1231 and routed every net again (0 violations after 9 passes, 1 h 32 min on 14 threads); the finish's report then read setup -163.6 ps (TNS -1,269 ps), 5 hold and 29 slew misses, cause not yet found (the trunk's narrowed M6 is the first suspect); not signed off (``slice_clock_trunk.rst`` section 11)
+   * - 60
+     - dir_bank
+     - finish and views (rebuilt)
+     - +16.6
+     - 0
+     - --
+     - 0
+     - 0
+     - every stage again from an empty build folder on commit 37160a5, 9 threads: the ECO rounds read run 47's figures (454 and 40 nets, round 2 from -6.6 to +15.9 ps) and the finish +16.64 ps; sign-off not yet run on it (``bank_closure.rst`` section 4)
+   * - 60
+     - dir_slice
+     - global route (rebuilt)
+     - +0.2
+     - --
+     - +9.1
+     - 0
+     - --
+     - commit 5ae258e, the trunk's M6 and M7 at three times the minimum width from the tree on: tree as run 49 (bank pins 456.3 to 457.3 ps, 1,161 hold buffers), global route as run 56 (14.23%, -173.3 ps before its repair, one hold buffer); a first tree with M2 to M5 at their own width came out as run 54's and was stopped (``slice_clock_trunk.rst`` section 12)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
