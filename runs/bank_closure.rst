@@ -123,5 +123,18 @@ section 1). The committed scripts therefore give run 47's bank, at a
 thread count other than run 47's; the comparison is of these figures, as
 run 47's GDS was lost with the machine, so the GDS itself has not been
 compared. The stamps that section 3 lists as written without a rerun do
-not apply to run 60, whose every stage ran. Its sign-off had not been run
-when this was written.
+not apply to run 60, whose every stage ran.
+
+The sparse-victim revision (``make bank-sparse``) was built again on run
+60's bank, on 6 threads in 2 h 10 min: its ECO script added 131 cells
+and moved none before the rounds, and the rounds read run 47e's figures
+(``runs/bank_sparse_eco.rst`` section 2: round 1 from -49.2 to +15.9 ps
+with 323 nets to route again, round 2 at +15.0 ps with none); its
+finish's report read +15.48 ps.
+
+``signoff run`` on run 60's databases then gave ``SIGNOFF PASS
+dir_bank: 29 passed`` (setup +9.6 ps, hold +5.0 ps, 11 min on 5 threads)
+and ``SIGNOFF PASS dir_bank_eco: 30 passed`` (setup +9.5 ps, hold
++4.9 ps, ``eco_cells`` 274), the figures of run 58's ``make signoff``.
+These were single sign-off runs, not a ``make signoff``, so
+``runs/signoff.csv`` still holds run 58's figures.

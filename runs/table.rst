@@ -544,7 +544,7 @@ core.
      - --
      - 0
      - 0
-     - every stage again from an empty build folder on commit 37160a5, 9 threads: the ECO rounds read run 47's figures (454 and 40 nets, round 2 from -6.6 to +15.9 ps) and the finish +16.64 ps; sign-off not yet run on it (``bank_closure.rst`` section 4)
+     - every stage again from an empty build folder on commit 37160a5, 9 threads: the ECO rounds read run 47's figures (454 and 40 nets, round 2 from -6.6 to +15.9 ps) and the finish +16.64 ps; ``signoff run`` on it and on its sparse-victim revision (rebuilt with run 47e's figures): SIGNOFF PASS, +9.6/+5.0 ps and +9.5/+4.9 ps (``bank_closure.rst`` section 4)
    * - 60
      - dir_slice
      - global route (rebuilt)
