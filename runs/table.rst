@@ -554,6 +554,15 @@ core.
      - 0
      - --
      - commit 5ae258e, the trunk's M6 and M7 at three times the minimum width from the tree on: tree as run 49 (bank pins 456.3 to 457.3 ps, 1,161 hold buffers), global route as run 56 (14.23%, -173.3 ps before its repair, one hold buffer); a first tree with M2 to M5 at their own width came out as run 54's and was stopped (``slice_clock_trunk.rst`` section 12)
+   * - 60
+     - dir_slice
+     - detailed route (rebuilt)
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - the global route above with the trunk drawn at three times the minimum on M6 and M7: 0 violations after 9 passes in 1 h 50 min on 9 threads, 26.1 GB, 815,526 um of wire; its ECO stage, finish and sign-off not yet run (``slice_clock_trunk.rst`` section 12)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs

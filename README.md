@@ -69,8 +69,9 @@ net in any case. Run 60 builds both levels with these changes from an
 empty build folder (the earlier one was lost with its machine): the bank
 repeats run 47's figures at every step and both its revisions pass
 sign-off again on that build (`runs/bank_closure.rst` section 4), and the slice's tree and global route repeat run 49's
-(`runs/slice_clock_trunk.rst` section 12). The slice's ECO stage, finish
-and sign-off have not yet run on it, so its record of sign-off stays run
+(`runs/slice_clock_trunk.rst` section 12); its detailed route ended
+with no violations. The slice's ECO stage, finish and sign-off have not
+yet run on it, so its record of sign-off stays run
 58, and `signoff/pending` lists each open item with its figure and
 cause.
 
