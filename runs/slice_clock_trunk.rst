@@ -491,8 +491,8 @@ clock gate) to +0.16 ps with one hold buffer, run 56's figures. The
 global route's estimate does not show the wider M6 and M7 either; the
 ECO stage's extraction is the first reading of them.
 
-The detailed route (commit 5ae258e, 9 threads) drew the trunk at 96 nm
-on M6 and M7 (``Trunk rule widths`` in its log) and ended with no
+The detailed route (commit 5ae258e, 9 threads) ran with the trunk rule at
+96 nm on M6 and M7 (``Trunk rule widths`` in its log) and ended with no
 violations after nine passes (27,831, 4,735, 3,747, 176, 58, 10, 1, 1,
 0) in 1 h 50 min, 26.1 GB at its peak, with 815,526 um of wire against
 run 56's 815,535 um. The ECO stage, the finish, the slice's views, its
