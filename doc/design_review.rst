@@ -390,11 +390,13 @@ the testbench's run list.
        passed; the M6 double width broke M6.W.3 in 6 places. Narrowing it
        after the tree unbalanced the tree (run 59), so the rule draws M6
        and M7 at three times the minimum from the tree on (run 60, whose
-       tree and global route repeat run 49's). Open until the routed slice
-       is signed off.
+       tree and global route repeat run 49's). Run 60's sign-off passed
+       the clocks check again; its one setup miss (-44.8 ps at SS) runs
+       between the north 1 and north 2 registers' taps, 84 ps apart at
+       SS. Open until the routed slice is signed off.
      - trial on run 46 (``runs/slice_clock_trunk.rst``); run 49 (tree and
        global route); runs 51, 54 and 56; sign-off's clocks and slack
-       checks, run 58
+       checks, runs 58 and 60
    * - DR-41
      - A fifth of the bank's cells were hold buffers (5,307 at global
        route, run 27), taking routed utilization to 56% against 52%. The
@@ -430,9 +432,14 @@ the testbench's run list.
        channels, a port path at -17.1 ps) no footprint-bound repair can
        reach. A stage of its own after the ECO took it on (run 59) and
        had no second round on its own wires; its repairs now run inside
-       the slice's two ECO rounds (run 60, not yet through them).
+       the slice's two ECO rounds. In run 60 the second round read +11.0 ps
+       with its 18 new buffers unparasitic, its route stopped on DRT-1231
+       and routed every net again, and the finish and sign-off read
+       -44.8 ps and 8 slew misses, through a BUFx2 that round inserted:
+       outside the record tolerance, so open.
      - bank runs 47 and 47b (``runs/bank_closure.rst``); slice runs 57 and
        58 (``runs/slice_clock_trunk.rst`` section 10); runs 59 and 60
+       (section 13)
    * - DR-43
      - The plan reserves room and about 150 ps of setup margin at the victim
        selector for the late change, but no flow setting reserved the room,

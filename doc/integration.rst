@@ -47,9 +47,9 @@ read of ``BANK_CTRL`` after reset. The two revisions are listed below.
    Hand-off folder         ``build/handoff/base/``           ``build/handoff/sparse/``
    Bank built              run 47                            run 47e, the ECO of run 47
    Bank signed off         run 47b                           run 47e
-   Slice built             run 58 (run 60 rebuilding)        run 58, the base slice's layout
+   Slice built             run 60                            run 60, the base slice's layout
                                                              with the ECO bank
-   Slice signed off        not yet (run 58 fails)            not yet (run 58 fails)
+   Slice signed off        not yet (run 60 fails)            not yet (run 60 fails)
    ======================  ================================  ================================
 
 2. Building from a clean checkout
@@ -285,7 +285,7 @@ about 1.5 ps later than the tree was balanced for. Sign-off keeps the
 bank's 300 port registers within 20.9 ps of their mean arrival at SS in
 run 47b and within 23.4 ps in run 47e, against a limit of 55.6 ps.
 
-The slice's latency is given from sign-off's timing of run 58's routed
+The slice's latency is given from sign-off's timing of run 60's routed
 slice, with the
 banks by their views and every net on extracted parasitics. It rests on the
 banks' views, so it is an estimate too. The port budgets of section 5 count
@@ -293,15 +293,15 @@ from this mean arrival, so the chip must clock the slice's ``clk`` pin
 earlier than the neighbours' port registers by about this much. The figures
 are listed below.
 
-.. table:: Slice clock latency, sign-off run 58 (estimates)
+.. table:: Slice clock latency, sign-off run 60 (estimates)
 
    ======  ======================  ==============================  ============
    Corner  Mean arrival at the     Port registers, farthest        Limit
            registers               from the mean
    ======  ======================  ==============================  ============
-   SS      757.6 ps                25.0 ps (0 of 1,472 over)       55.6 ps
-   TT      594.2 ps                18.8 ps (0 of 1,472 over)       55.6 ps
-   FF      497.9 ps                17.1 ps (0 of 1,472 over)       55.6 ps
+   SS      759.8 ps                26.4 ps (0 of 1,472 over)       55.6 ps
+   TT      596.3 ps                20.0 ps (0 of 1,472 over)       55.6 ps
+   FF      500.0 ps                17.3 ps (0 of 1,472 over)       55.6 ps
    ======  ======================  ==============================  ============
 
 The drawn trunk (specification, section 13) clocked every bank within
@@ -363,7 +363,7 @@ to the banks' grid halo in run 43, and the halo is 0.5 um from run 46 on.
 The VDD drop into bank 2 came from M7 straps that did not follow the bank
 pitch, so that the stacks nearest the middle of some of its M6 pins stood
 about 5 um away. The grid of run 48 on centres a pair on every bank; on
-it the routed slice of run 58 drops 8.72 mV on VDD and 8.59 mV on VSS,
+it the routed slice of runs 58 and 60 drops 8.72 mV on VDD and 8.59 mV on VSS,
 and each rail's bank and top drops add up to at most 1.76%.
 
 8. Reset and test
@@ -445,11 +445,11 @@ the bit shifted in at ``scan_in``.
    ===================================  ============  =============  ==============  ==============  ================
    bank chains 0, 1 and 3               1,433 flops   1,433 flops    inverting       inverting       runs 47, 47e
    bank chain 2                         1,433 flops   1,434 flops    inverting       non-inverting   runs 47, 47e
-   slice 0 to 15, but 2, 6, 10 and 14   1,433 flops   1,433 flops    inverting       inverting       run 58
-   slice 2, 6, 10 and 14                1,433 flops   1,434 flops    inverting       non-inverting   run 58
-   slice 16, 17 and 18                  3,160 flops   3,160 flops    non-inverting   non-inverting   run 58
-   slice 19                             3,159 flops   3,159 flops    inverting       inverting       run 58
-   slice, all chains                    35,567 flops  35,571 flops                                   run 58
+   slice 0 to 15, but 2, 6, 10 and 14   1,433 flops   1,433 flops    inverting       inverting       run 60
+   slice 2, 6, 10 and 14                1,433 flops   1,434 flops    inverting       non-inverting   run 60
+   slice 16, 17 and 18                  3,160 flops   3,160 flops    non-inverting   non-inverting   run 60
+   slice 19                             3,159 flops   3,159 flops    inverting       inverting       run 60
+   slice, all chains                    35,567 flops  35,571 flops                                   run 60
    ===================================  ============  =============  ==============  ==============  ================
 
 The new ``SPARSE`` flop of the sparse-victim revision joins bank chain 2

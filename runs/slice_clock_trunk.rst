@@ -499,3 +499,134 @@ run 56's 815,535 um. The ECO stage, the finish, the slice's views, its
 sparse-victim revision and sign-off have not yet run on it; whether the
 wider M6 and M7 clear M6.W.3 and leave the tree balanced on the
 extracted wires is therefore not yet known.
+
+13. Run 60, the ECO stage and the finish
+========================================
+
+The ECO stage ran on run 60's routed slice (commit aa2f662, 14 threads).
+Its two rounds, as each logged itself (``ECO round N`` and
+``slice_eco_repair`` lines):
+
+.. table:: Run 60, the slice's ECO rounds
+
+   =====================================  ==================  ==================
+   Reading                                Round 1             Round 2
+   =====================================  ==================  ==================
+   before, on its routed parasitics       -55.9 ps, hold      -92.6 ps, hold
+                                          -5.8 ps, 72 slew    +1.6 ps, 20 slew
+   port references read again             -55.9 ps, hold      -92.6 ps, hold
+                                          -2.0 ps             +4.3 ps
+   unused bank library                    removed             none left
+   channel buffers                        28 nets (49 slew    --
+                                          misses left)
+   free repair_design                     64 buffers, 11      18 buffers in 29
+                                          resized; 9 slew     nets, 5 resized;
+                                          left                -60.0 ps, 2 slew
+   setup and hold repair (new nets        +3.3 ps, hold       +11.0 ps, hold
+   unparasitic)                           +5.1 ps; 48 hold    +5.1 ps; 21
+                                          buffers             resized, 6 hold
+                                                              buffers
+   nets to route again                    468, then every     108; stopped on
+                                          net (the round      DRT-1231, then
+                                          routes all)         every net
+   detailed route                         0 violations        0 violations
+                                          after 8 passes,     after 8 passes,
+                                          1 h 17 min, 29.4    1 h 34 min, 31.1
+                                          GB, 818,780 um      GB, 818,701 um
+   =====================================  ==================  ==================
+
+The channel buffers went where section 11 planned: gaps of four rows
+were opened in two channels (x 416.93 to 424.66 um and 629.26 to
+636.98 um, y 88.56 to 89.64 um), and every one of the 28 nets that
+crossed the bank row with a load over 288 ps took a BUFx12f there. The
+unused library of the placed bank's abstract was removed in round 1.
+
+Round 2's route of its 108 changed nets was not cheap even before it
+stopped: 2,547 violations after its first pass (23 min) and 1,476 in its
+third, when it stopped on DRT-1231 at
+``u_conflict_queue.g_entry[49].waits_q[0]$_DFF_P_/SI``, a scan input
+that the round had not touched; the fallback then routed every net
+again from its guides (``5_5_eco_DRT-1231.log`` keeps the stopped run).
+
+The finish's report read setup -44.84 ps at SS on one endpoint, 8 slew
+misses (worst ``_76748_/C``, 351.4 ps against 320 ps) and a worst hold
+of -5.67 ps at FF on the input ``ring_req0_valid`` (130 endpoints, TNS
+-124.6 ps; the finish times the ports with the flow's own budgets,
+which the ECO rounds had replaced by the ones measured on the routed
+wires). The ECO's own last reading was +11.0 ps and 2 slew misses. The
+worst setup path runs from ``u_cfg_decoder.address_q[2]`` (clocked
+through the north 2 registers' tap at 820.9 ps) to
+``u_cfg_decoder.state_q[4]`` (north 1 registers' tap, 736.9 ps after the
+period), so 84 ps of the two taps' skew stand against it less 30.0 ps of
+reconvergence credit; on the data side a BUFx2 (``wire22386``) drives
+``_43911_``, an INVx3 whose input slew is 349.7 ps and whose own delay
+171.3 ps. ``wire22386`` is in neither the routed slice before the
+ECO (``5_route_drt.odb``) nor round 1's edited database
+(``5_eco_round1_grt.odb``), each read by name: round 2's repair_design
+inserted it, timed without parasitics.
+
+The difference between the ECO's last reading and the finish's has the
+cause that ``slice_routing.rst`` gives for run 45 (EST-0027):
+each round's repairs time the nets that they create without parasitics
+(EST-0027), and round 2's repairs were then followed by a route of
+every net, so that no round read the wires that the finish reads. Both
+rounds routed every net (round 1 by design, round 2 through the
+DRT-1231 fallback), so the finish's wires are a third route of the
+slice, which only the finish and sign-off have timed.
+
+Against run 58 (section 10), the finish of run 60 kept the slice's
+macros clean and cut the slew misses from 22 (worst 698.6 ps) to 8
+(worst 351.4 ps), and its setup miss moved from five port paths
+(-17.1 ps) to one cross-tap path (-44.8 ps). Sign-off on it is in
+section 14.
+
+14. Run 60, sign-off
+====================
+
+``signoff run`` on each level and revision of run 60, one run at a
+time on the same build (the steps of ``make signoff``, each run on its
+own as the slice's stages finished), and the project's own checks:
+
+.. table:: Run 60, sign-off of the base revision
+
+   ===================  =========================================  ==============
+   Check                Run 60                                     Run 58
+   ===================  =========================================  ==============
+   verdict, dir_bank    SIGNOFF PASS, +9.6 / +5.0 ps               SIGNOFF PASS
+   verdict, dir_slice   SIGNOFF FAIL: slack, electrical (open);    SIGNOFF FAIL
+                        drc, macros (their pending rows only)
+   setup at SS          -44.8 ps, 1 endpoint (cross-tap path)      -17.1 ps, 5
+   hold                 +4.2 ps                                    +4.0 ps
+   slew                 8 pins at SS, 1 at TT and FF (351.4 ps)    22 and 15
+                                                                   (698.6 ps)
+   DRC (deck)           0 violations in 289 of 1,445 windows       6 M6.W.3
+   macros               passes (unused abstract removed)           12 differences
+   IR drop              VDD 1.25%, VSS 1.23%                       1.25%, 1.23%
+   port-register skew   26.4 / 20.0 / 17.3 ps at SS / TT / FF      25.0 / 18.8 /
+                                                                   17.1 ps
+   clock slew           27.0 ps                                    26.1 ps
+   flat timing          setup -44.8 ps at SS (TNS -55.5 ps), hold  -22.3 ps,
+                        +4.7 ps at FF, shift mode met              +4.0 ps
+   ===================  =========================================  ==============
+
+The drc and macros checks failed only on their pending rows, under which
+nothing failed any more; both rows are removed, so the M6 width at three
+times the minimum and the ECO round's removal of the unused library are
+confirmed. LVS, routing, equivalence, the RTL check, the bench,
+gate-level simulation, coverage and mutants passed as in run 58. The
+project's own four-state, scan shift (every chain of both levels in both
+revisions), SLVT share (top 1.2%), exceptions and IR split checks
+passed; the outline check fails on the bank's utilization (56.2%, its
+pending row) alone.
+
+What stays open on the slice is the ECO stage's, as section 13 reads
+it. The next attempt is planned from the paths, not from settings:
+
+* a last round that creates no net: threshold-voltage swaps (same
+  footprint, no route) and sizes, timed on the extraction of the route
+  before it, so that what it reads is what sign-off reads; the failing
+  path's INVx3 and the BUFx2 before it, and the drivers of the 8 slew
+  misses, are such cells;
+* a DRT-1231 fallback that clears the wires of the nets at the pin
+  without access and routes again, instead of every net, so that the
+  round that repairs is followed by a route of its own nets only.

@@ -563,6 +563,24 @@ core.
      - 0
      - 0
      - the global route above with the trunk drawn at three times the minimum on M6 and M7: 0 violations after 9 passes in 1 h 50 min on 9 threads, 26.1 GB, 815,526 um of wire; its ECO stage, finish and sign-off not yet run (``slice_clock_trunk.rst`` section 12)
+   * - 60
+     - dir_slice
+     - ECO stage (rebuilt)
+     - +11.0
+     - --
+     - +5.1
+     - --
+     - 0
+     - commit aa2f662, 14 threads: round 1 from -55.9 ps and 72 slew misses on its routed parasitics, the unused bank library removed, 28 channel buffers, 64 repair_design buffers, 48 hold buffers, every net routed again (0 violations after 8 passes, 1 h 17 min); round 2 from -92.6 ps and 20 slew misses to +11.0 ps with its new nets unparasitic (18 buffers, 26 resized, 6 hold buffers), its route stopped on DRT-1231 and routed every net again (0 violations after 8 passes, 1 h 34 min, 31.1 GB, 818,701 um) (``slice_clock_trunk.rst`` section 13)
+   * - 60
+     - dir_slice
+     - finish and sign-off (rebuilt)
+     - -44.8
+     - -45
+     - +4.2
+     - 0
+     - 0
+     - ``signoff run`` on the finish: SIGNOFF FAIL on setup (one path from the north 2 registers' tap to the north 1 registers', through a BUFx2 that round 2 inserted) and 8 slew misses at SS (worst 351.4 ps), and on two pending rows under which nothing failed any more (drc, macros); DRC with no M6.W.3 marker, macros, LVS, IR 1.25%, port-register skew 26.4 ps and hold pass; flat timing -44.8 ps at SS, hold +4.7 ps; bank and bank ECO SIGNOFF PASS again on the same build (``slice_clock_trunk.rst`` section 14)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs

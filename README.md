@@ -8,29 +8,30 @@ south, counts the acks and answers the ring stop. It is built as a top,
 `dir_slice`, and four copies of the hardened bank partition `dir_bank`
 (eight ways by 256 sets in eight 256x64 SRAMs each), 34 SRAMs in all.
 
-![dir_slice with its four banks' layout merged, run 58](runs/dir_slice_run58.png)
+![dir_slice with its four banks' layout merged, run 60](runs/dir_slice_run60.png)
 
-The targets of the specification, and what `make signoff` measured on
-commit be1f642 (run 58, both levels and both revisions in one run, figures
-in `runs/signoff.csv`), are listed below. Timing is at the slow corner
+The targets of the specification, and what sign-off measured on run 60
+(commit aa2f662, the build that `make signoff` makes, with each of its
+`signoff run` steps and own checks run on its own on that build rather than
+in one `make signoff`; figures in `runs/signoff.csv`), are listed below. Timing is at the slow corner
 (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV
 and 33 ps (setup) or 8 ps (hold) uncertainty. Figures that touch the SRAMs
 rest on their typical-only views and are estimates. Runs are numbered as
 in `runs/table.rst`.
 
-| Target | Limit | Base revision (run 58) | Sparse-victim revision (run 58) |
+| Target | Limit | Base revision (run 60) | Sparse-victim revision (run 60) |
 |---|---|---|---|
 | Bank sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS**: setup +9.6 ps, hold +5.0 ps, IR drop 0.52%, clock slew 27.8 ps, power 50.5 mW | **SIGNOFF PASS**: setup +9.5 ps, hold +4.9 ps, 274 cells added and none moved (at most 400) |
-| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **not met** (SIGNOFF FAIL): setup -17.1 ps at SS on 5 port paths, 22 slew misses (worst 698.6 ps against 320 ps), the bank's abstract (12 differences), 6 M6.W.3 deck markers; hold +4.0 ps, IR drop 1.25%, LVS and routing clean | **not met**: the same layout and the same misses; its frozen check refused the copied database as its start (fixed since: frozen 6 of 6, 0 cells changed) |
+| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **not met** (SIGNOFF FAIL): setup -44.8 ps at SS on one path between two taps, 8 slew misses at SS (worst 351.4 ps against 320 ps) and 1 at TT and FF; hold +4.2 ps, IR drop 1.25%, DRC, LVS, macros and routing clean; the two rows under which nothing failed any more (drc, macros) are removed since | not yet measured on run 60 at this commit (its sign-off run had not ended) |
 | Uncontended latency | at most 12 cycles | 11 cycles | 11 cycles |
 | Sustained rate, evenly spread | at least 2000 lookups per 1000 cycles | 2000 | 2000 |
 | Rate with random bank choice | reported | 1909 | 1909 |
-| Slice clock: port-register skew | at most 55.6 ps | 25.0 ps at SS, 18.8 ps at TT, 17.1 ps at FF; clock slew 26.1 ps | the same |
+| Slice clock: port-register skew | at most 55.6 ps | 26.4 ps at SS, 20.0 ps at TT, 17.3 ps at FF; clock slew 27.0 ps | the same |
 | IR drop, each level and their sum | 1.5% a level, 3% in all | bank 0.52%, top 1.25% (VDD), sum 1.76% | the same |
 | Bank utilization | 52% | 56.2% routed (**not met**: hold buffers; the frozen netlist, scan and tree alone take 53.8%) | the same |
 | Slice outline, channels | 5:1, 141,600 um2, channels at most 12 um | 841.54 x 168.21 um, 5.00:1, 141,555 um2; channels 10 um | the same |
-| SLVT share | at most 25% | bank 0.9%, top 1.1% | -- |
-| Flat timing, both modes, SS and FF | no negative slack | **not met**: setup -22.3 ps at SS in mission mode (the port path above); hold +4.0 ps; shift mode met | **not met**: setup -30.7 ps |
+| SLVT share | at most 25% | bank 0.9%, top 1.2% | -- |
+| Flat timing, both modes, SS and FF | no negative slack | **not met**: setup -44.8 ps at SS in mission mode (TNS -55.5 ps, the path above); hold +4.7 ps; shift mode met | not yet measured on run 60 at this commit |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | bank 100% and 100%, slice 100% and 100% |
 | Mutants caught | 85% and 70% | bank 93.3% and 95%, slice 90% and 100% | bank 100% and 95%, slice 96.7% and 100% |
 | Scan shift through every chain | no lost or inverted bit | bank 4 chains of 1,433 flops; slice 20 chains, 35,567 flops | bank 1,433 to 1,434 flops; slice 20 chains |
@@ -39,7 +40,7 @@ in `runs/table.rst`.
 
 ## Status
 
-Release 1.0 is not marked: the slice is not signed off in either revision.
+Release 1.0 is not marked: the slice is not signed off in either revision (run 60).
 
 The bank is signed off in both revisions, in the same `make signoff` run
 as the rest of the table. Its routed utilization is 56% against 52%, for
@@ -52,28 +53,28 @@ outline.
 The slice's run 58 closed what run 45 had left on the clock (the drawn
 trunk, port-register skew 25.0 ps against 79.6 ps), the grid (IR drop
 1.25% against 2.38% and 42.65%), LVS and hold, and failed on four items,
-each traced to its cause in `runs/slice_clock_trunk.rst` section 10:
-nets that cross the bank row through the 10 um channels between banks on
-104 um of M3 (slew), port budgets whose reference register the flow chose
-before the routed wires (setup), the placed bank's abstract left in the
-database as an unused library (macros) and the trunk's double width on M6
-(M6.W.3). A stage of its own after the ECO stage took on all four
-(run 59): it routed clean, but its finish read setup -163.6 ps, 5 hold
-and 29 slew misses, worse than run 58, after it had narrowed the trunk's
-M6 wires that the tree was balanced on (`runs/slice_clock_trunk.rst`
-section 11). The flow now draws the trunk's M6 and M7 at three times the
-minimum width from the tree on, an odd multiple that M6.W.3 allows, and
-the stage is gone: its repairs run in the ECO stage's rounds
-(`flow/scripts/slice_eco_repair.tcl`), whose first round routes every
-net in any case. Run 60 builds both levels with these changes from an
-empty build folder (the earlier one was lost with its machine): the bank
+each traced to its cause in `runs/slice_clock_trunk.rst` section 10.
+Run 60 built both levels again from an empty build folder (the earlier
+one was lost with its machine), with the trunk's M6 and M7 drawn at three
+times the minimum width from the tree on and the slice's own repairs
+inside its ECO rounds (`flow/scripts/slice_eco_repair.tcl`). The bank
 repeats run 47's figures at every step and both its revisions pass
-sign-off again on that build (`runs/bank_closure.rst` section 4), and the slice's tree and global route repeat run 49's
-(`runs/slice_clock_trunk.rst` section 12); its detailed route ended
-with no violations. The slice's ECO stage, finish and sign-off have not
-yet run on it, so its record of sign-off stays run
-58, and `signoff/pending` lists each open item with its figure and
-cause.
+sign-off again (`runs/bank_closure.rst` section 4). The slice's sign-off
+on run 60 now passes DRC (no M6.W.3 marker), the macro check (the unused
+abstract is removed), LVS, IR drop (1.25%), the clocks (port-register
+skew 26.4 ps at SS) and hold (+4.2 ps), and fails on two items
+(`runs/slice_clock_trunk.rst` section 13): setup -44.8 ps at SS on one
+path between the north 1 and north 2 registers' taps, and 8 slew misses
+at SS (worst 351.4 ps against 320 ps; 22, worst 698.6 ps, in run 58).
+Both trace to the ECO stage's second round: its repairs read +11.0 ps
+with the nets that they had made unparasitic (a BUFx2 that it inserted
+drives the failing path), and its route stopped on DRT-1231 and routed
+every net again, so that no round timed the wires that sign-off reads.
+The next step is a last round that changes no net (threshold-voltage
+swaps and sizes, timed on the extraction of the route before it), and
+a DRT-1231 fallback that clears only the wires of the nets at the pin
+without access instead of every net's. `signoff/pending` lists each open
+item with its figure and cause.
 
 The sparse-victim revision (section 17 of the specification) is made by
 patches in `eco/` that `make eco-source` applies to a copy, so that the
@@ -96,8 +97,10 @@ and the scan shift simulation assert the tester rule that the multicycle
 on `scan_en` and `test_mode` rests on.
 
 Known weaknesses, besides the misses above: the slice's second ECO
-round stops on DRT-1231 at a scan-enable pin that no repair touched, and
-the fallback then routes every net again (about an hour on 14 threads); each ECO round's detailed route goes over the whole bank
+round stops on DRT-1231 at a scan pin that no repair touched (a scan
+enable in run 58, a scan input in run 60), and the fallback then routes
+every net again (1 h 34 min on 14 threads in run 60), after the round's
+last repair; each ECO round's detailed route goes over the whole bank
 although it routes few nets; a stage's digest includes its run targets
 with absolute script paths, so the build cache serves only a checkout at
 the path that built it, and a checkout elsewhere runs the ECO stages
