@@ -630,3 +630,14 @@ it. The next attempt is planned from the paths, not from settings:
 * a DRT-1231 fallback that clears the wires of the nets at the pin
   without access and routes again, instead of every net, so that the
   round that repairs is followed by a route of its own nets only.
+
+The sparse-victim slice (the base slice's layout with the ECO bank's
+views and GDS) gives the same verdict on the same two misses (setup
+-44.8 ps on the same path, the same 8 slew misses): its frozen check
+found no change to ports, pins, outline, clock tree, netlist or
+placement, no cell was added at the top, and its levels check read the
+ECO bank's SIGNOFF PASS. Its drc and macros checks failed only on the
+pending rows above, which were removed while it ran. Flat timing of the
+revision reads setup -44.8 ps at SS (TNS -59.0 ps) and hold +4.7 ps at
+FF; its IR split passes at 0.52% and 1.25%. ``make handoff`` collected
+both revisions of run 60.

@@ -22,7 +22,7 @@ in `runs/table.rst`.
 | Target | Limit | Base revision (run 60) | Sparse-victim revision (run 60) |
 |---|---|---|---|
 | Bank sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS**: setup +9.6 ps, hold +5.0 ps, IR drop 0.52%, clock slew 27.8 ps, power 50.5 mW | **SIGNOFF PASS**: setup +9.5 ps, hold +4.9 ps, 274 cells added and none moved (at most 400) |
-| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **not met** (SIGNOFF FAIL): setup -44.8 ps at SS on one path between two taps, 8 slew misses at SS (worst 351.4 ps against 320 ps) and 1 at TT and FF; hold +4.2 ps, IR drop 1.25%, DRC, LVS, macros and routing clean; the two rows under which nothing failed any more (drc, macros) are removed since | not yet measured on run 60 at this commit (its sign-off run had not ended) |
+| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **not met** (SIGNOFF FAIL): setup -44.8 ps at SS on one path between two taps, 8 slew misses at SS (worst 351.4 ps against 320 ps) and 1 at TT and FF; hold +4.2 ps, IR drop 1.25%, DRC, LVS, macros and routing clean; the two rows under which nothing failed any more (drc, macros) are removed since | **not met** (SIGNOFF FAIL): the same layout and the same two misses; frozen 6 of 6 with no change, no cell added at the top, levels read the ECO bank's PASS; drc and macros failed only on the two rows that were removed during the run |
 | Uncontended latency | at most 12 cycles | 11 cycles | 11 cycles |
 | Sustained rate, evenly spread | at least 2000 lookups per 1000 cycles | 2000 | 2000 |
 | Rate with random bank choice | reported | 1909 | 1909 |
@@ -31,7 +31,7 @@ in `runs/table.rst`.
 | Bank utilization | 52% | 56.2% routed (**not met**: hold buffers; the frozen netlist, scan and tree alone take 53.8%) | the same |
 | Slice outline, channels | 5:1, 141,600 um2, channels at most 12 um | 841.54 x 168.21 um, 5.00:1, 141,555 um2; channels 10 um | the same |
 | SLVT share | at most 25% | bank 0.9%, top 1.2% | -- |
-| Flat timing, both modes, SS and FF | no negative slack | **not met**: setup -44.8 ps at SS in mission mode (TNS -55.5 ps, the path above); hold +4.7 ps; shift mode met | not yet measured on run 60 at this commit |
+| Flat timing, both modes, SS and FF | no negative slack | **not met**: setup -44.8 ps at SS in mission mode (TNS -55.5 ps, the path above); hold +4.7 ps; shift mode met | **not met**: setup -44.8 ps (TNS -59.0 ps); hold +4.7 ps; shift mode met |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | bank 100% and 100%, slice 100% and 100% |
 | Mutants caught | 85% and 70% | bank 93.3% and 95%, slice 90% and 100% | bank 100% and 95%, slice 96.7% and 100% |
 | Scan shift through every chain | no lost or inverted bit | bank 4 chains of 1,433 flops; slice 20 chains, 35,567 flops | bank 1,433 to 1,434 flops; slice 20 chains |
