@@ -47,6 +47,19 @@ NO_ACCESS = "DRT-1231"
 ECO_ROUNDS = (["ECO_ROUND=1", "ECO_SOURCE=5_route_drt.odb", "ECO_SPEF=5_4_eco.spef"],
               ["ECO_ROUND=2", "ECO_SOURCE=5_route.odb", "ECO_SPEF=5_5_eco.spef"])
 
+# The slice's ECO stage has a third round (slice_eco_size.tcl), which
+# makes no net: it changes masters on the second round's extracted
+# wires, and routes only the resized cells' nets. Its detailed route, if
+# it stops on a pin without an access point, runs again from the
+# database written just before it, with the nets on the pins that the
+# log names routed anew as well (SLICE_ECO_RETRIES times at most, the
+# pins gathered over the tries); every other net keeps its wire.
+SLICE_ECO_SIZE = ROOT / "flow" / "scripts" / "slice_eco_size.tcl"
+SLICE_ECO_ROUND = ["ECO_ROUND=3", "ECO_SOURCE=5_route.odb", "ECO_SPEF=5_6_eco.spef"]
+SLICE_NO_ACCESS_LIST = "5_6_eco_no_access.txt"
+SLICE_ECO_RETRIES = 3
+NO_ACCESS_PIN = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
+
 # Each stage names the do- targets it runs, in order, and the result it
 # leaves. Placement is split after global placement, which is as far as
 # continuous integration takes the bank. The abstract is written once
@@ -102,6 +115,10 @@ STAGES["sparse_eco"] = ([["do-yosys-canonicalize", "do-yosys",
                          ["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_5_eco_extract", *SPARSE_ROUNDS[1]],
                          ["run", f"RUN_SCRIPT={ECO_ROUTE}", "RUN_LOG_NAME_STEM=5_5_eco", *SPARSE_ROUNDS[1]]],
                         "5_route.odb")
+
+SLICE_ECO_TARGETS = STAGES["eco"][0] + [
+    ["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_6_eco_extract", *SLICE_ECO_ROUND],
+    ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_6_eco", *SLICE_ECO_ROUND]]
 
 # The slice's revision keeps the base slice's layout, so its ECO stage
 # only takes that database over, and its finish merges the ECO bank's
@@ -258,6 +275,27 @@ def stage_inputs(level, stage):
     return config + constraints + scripts
 
 
+def slice_eco_retry(command, log, results):
+    """The slice's third ECO round failed: run its detailed route again
+    while it stops on pins without an access point."""
+    pins = []
+    for attempt in range(1, SLICE_ECO_RETRIES + 1):
+        text = log.read_text(errors="replace") if log and log.is_file() else ""
+        found = NO_ACCESS_PIN.findall(text)
+        if NO_ACCESS not in text or not found:
+            sys.exit(f"flow_stage: dir_slice eco failed in {log.name if log else 'its third round'}")
+        if not (results / "5_eco_round3_grt.odb").exists():
+            sys.exit(f"flow_stage: dir_slice eco stopped on {NO_ACCESS} before it wrote 5_eco_round3_grt.odb")
+        shutil.copy2(log, log.with_name(f"{log.stem}_{NO_ACCESS}_{attempt}.log"))
+        pins += [pin for pin in found if pin not in pins]
+        (results / SLICE_NO_ACCESS_LIST).write_text("\n".join(pins) + "\n")
+        print(f"flow_stage: the third round's route stopped on {NO_ACCESS} at {', '.join(found)};"
+              f" again (try {attempt}) with the nets on {len(pins)} pins routed anew", flush=True)
+        if subprocess.run(command + ["ECO_RETRY=1"], cwd=os.environ["FLOW_HOME"]).returncode == 0:
+            return
+    sys.exit(f"flow_stage: dir_slice eco still stops on {NO_ACCESS} after {SLICE_ECO_RETRIES} tries")
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("level", choices=["dir_bank", "dir_slice"])
@@ -327,6 +365,8 @@ def main():
     targets, result = STAGES[args.stage]
     if args.stage == "sparse_eco" and args.level == "dir_slice":
         targets = SLICE_SPARSE_TARGETS
+    if args.stage == "eco" and args.level == "dir_slice":
+        targets = SLICE_ECO_TARGETS
     # The slice shares no layer with a level above, so its views keep the
     # abstract as written; abstract_layers.tcl would only return, which a
     # script that the flow's run target executes may not do at its top.
@@ -412,6 +452,10 @@ def main():
             continue
         stem = next((a.split("=", 1)[1] for a in run if a.startswith("RUN_LOG_NAME_STEM=")), None)
         log = logs / f"{stem}.log" if stem else None
+        if f"RUN_SCRIPT={SLICE_ECO_SIZE}" in run:
+            slice_eco_retry(command, log, results)
+            step_stamp(number).write_text(digest + "\n")
+            continue
         if (f"RUN_SCRIPT={ECO_ROUTE}" not in run
                 or "ECO_REROUTE_ALL=1" in command
                 or not log or not log.is_file() or NO_ACCESS not in log.read_text(errors="replace")):

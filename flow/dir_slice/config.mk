@@ -216,6 +216,14 @@ export SLICE_CHANNEL_GAP_ROWS   = 4
 export SLICE_CHANNEL_BUFFER     = BUFx12f_ASAP7_75t_R
 export ECO_SLEW_MARGIN          = 10
 
+# A third round makes no net: on the second round's extracted wires it
+# gives the drivers of nets over the slew limit (the cells' library
+# default, 320 ps, less ECO_SLEW_MARGIN) a stronger or lower-threshold
+# master, and repairs setup by threshold swaps and upsizing alone; only
+# the resized cells' nets are routed again (slice_eco_size.tcl says why).
+export ECO_SIZE_TCL             = $(FLOW_SCRIPTS)/slice_eco_size.tcl
+export ECO_SLEW_LIMIT           = 320
+
 # ---- finish --------------------------------------------------------
 
 # The banks' layout in the slice's GDS is the routed bank's own; the
