@@ -48,12 +48,14 @@ ECO_ROUNDS = (["ECO_ROUND=1", "ECO_SOURCE=5_route_drt.odb", "ECO_SPEF=5_4_eco.sp
               ["ECO_ROUND=2", "ECO_SOURCE=5_route.odb", "ECO_SPEF=5_5_eco.spef"])
 
 # The slice's ECO stage has a third round (slice_eco_size.tcl), which
-# makes no net: it changes masters on the second round's extracted
-# wires, and routes only the resized cells' nets. Its detailed route, if
+# makes no net: one session chooses masters on the second round's
+# extracted wires, a second makes the changes and routes only the
+# resized and moved cells' nets. Its detailed route, if
 # it stops on a pin without an access point, runs again from the
 # database written just before it, with the nets on the pins that the
 # log names routed anew as well (SLICE_ECO_RETRIES times at most, the
-# pins gathered over the tries); every other net keeps its wire.
+# pins gathered over the tries), every other net keeping its wire; a
+# last try then routes every net again from its guides.
 SLICE_ECO_SIZE = ROOT / "flow" / "scripts" / "slice_eco_size.tcl"
 SLICE_ECO_ROUND = ["ECO_ROUND=3", "ECO_SOURCE=5_route.odb", "ECO_SPEF=5_6_eco.spef"]
 SLICE_NO_ACCESS_LIST = "5_6_eco_no_access.txt"
@@ -118,7 +120,9 @@ STAGES["sparse_eco"] = ([["do-yosys-canonicalize", "do-yosys",
 
 SLICE_ECO_TARGETS = STAGES["eco"][0] + [
     ["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_6_eco_extract", *SLICE_ECO_ROUND],
-    ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_6_eco", *SLICE_ECO_ROUND]]
+    ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_6_eco_choose", "ECO_SIZE_PHASE=choose",
+     *SLICE_ECO_ROUND],
+    ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_6_eco", "ECO_SIZE_PHASE=apply", *SLICE_ECO_ROUND]]
 
 # The slice's revision keeps the base slice's layout, so its ECO stage
 # only takes that database over, and its finish merges the ECO bank's
@@ -279,7 +283,7 @@ def slice_eco_retry(command, log, results):
     """The slice's third ECO round failed: run its detailed route again
     while it stops on pins without an access point."""
     pins = []
-    for attempt in range(1, SLICE_ECO_RETRIES + 1):
+    for attempt in range(1, SLICE_ECO_RETRIES + 2):
         text = log.read_text(errors="replace") if log and log.is_file() else ""
         found = NO_ACCESS_PIN.findall(text)
         if NO_ACCESS not in text or not found:
@@ -291,9 +295,13 @@ def slice_eco_retry(command, log, results):
         (results / SLICE_NO_ACCESS_LIST).write_text("\n".join(pins) + "\n")
         print(f"flow_stage: the third round's route stopped on {NO_ACCESS} at {', '.join(found)};"
               f" again (try {attempt}) with the nets on {len(pins)} pins routed anew", flush=True)
-        if subprocess.run(command + ["ECO_RETRY=1"], cwd=os.environ["FLOW_HOME"]).returncode == 0:
+        last = attempt == SLICE_ECO_RETRIES + 1
+        if last:
+            print("flow_stage: the last try routes every net again from its guides", flush=True)
+        if subprocess.run(command + ["ECO_RETRY=1"] + (["ECO_REROUTE_ALL=1"] if last else []),
+                          cwd=os.environ["FLOW_HOME"]).returncode == 0:
             return
-    sys.exit(f"flow_stage: dir_slice eco still stops on {NO_ACCESS} after {SLICE_ECO_RETRIES} tries")
+    sys.exit(f"flow_stage: dir_slice eco still stops on {NO_ACCESS} after {SLICE_ECO_RETRIES + 1} tries")
 
 
 def main():
@@ -452,7 +460,7 @@ def main():
             continue
         stem = next((a.split("=", 1)[1] for a in run if a.startswith("RUN_LOG_NAME_STEM=")), None)
         log = logs / f"{stem}.log" if stem else None
-        if f"RUN_SCRIPT={SLICE_ECO_SIZE}" in run:
+        if f"RUN_SCRIPT={SLICE_ECO_SIZE}" in run and "ECO_SIZE_PHASE=apply" in run:
             slice_eco_retry(command, log, results)
             step_stamp(number).write_text(digest + "\n")
             continue

@@ -30,12 +30,15 @@
 #    stock hold repair at ECO_HOLD_MARGIN (its buffers' nets then are the
 #    only unextracted ones, and the log says how many there are).
 #
-# Placement: cells whose master changed only its threshold keep their
+# The repairs run in one session (ECO_SIZE_PHASE=choose), which writes
+# the list of changes (5_6_eco_changes.txt) and no database; a second
+# session (ECO_SIZE_PHASE=apply) makes them on the second round's
+# database. Cells whose master changed only its threshold keep their
 # place and their wires, since the kit's three threshold flavours of a
-# cell have the same size and pin shapes (checked here for each pair of
-# masters). Resized cells are legalized with every other cell locked,
-# and the nets on a moved or resized cell lose their wires. Every other
-# net must keep its wire. The nets that lost wires are routed globally
+# cell have the same size and pin shapes (checked for each pair of
+# masters). Resized and moved cells are legalized with every other cell
+# locked, and the nets on them lose their wires. Every other net must
+# keep its wire. The nets that lost wires are routed globally
 # (incrementally) and then in detail; the database before the detailed
 # route is written as 5_eco_round3_grt.odb.
 #
@@ -44,15 +47,17 @@
 # second round's did on run 60 at a scan input that it had not
 # touched): the nets on the pins listed in 5_6_eco_no_access.txt, which
 # flow_stage.py writes from the log, lose their wires too, and are
-# routed again from their guides.
+# routed again from their guides. On run 61 each of three such tries
+# stopped at another untouched scan pin, so after them the last try
+# (ECO_REROUTE_ALL=1) routes every net again from its guides, as
+# eco_reroute_all.tcl does for the other rounds.
 #
-# ECO_SIZE_DRY=1 stops after the repairs and writes nothing (to judge
-# them before a route).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 set results $::env(RESULTS_DIR)
 set pre_route 5_eco_round${round}_grt.odb
+set change_list 5_6_eco_changes.txt
 set retry [expr {[env_var_exists_and_non_empty ECO_RETRY] && $::env(ECO_RETRY) == 1}]
 
 proc signal_nets {block} {
@@ -64,6 +69,17 @@ proc signal_nets {block} {
     lappend nets $net
   }
   return $nets
+}
+
+# A net's signature: the name, pin and place of every instance on it.
+proc net_signature {net} {
+  set parts {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]/$x/$y/[$inst getOrient]"
+  }
+  return [lsort $parts]
 }
 
 proc wire_length {net} {
@@ -89,6 +105,21 @@ proc eco_detailed_route {block round} {
   check_placement
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
+
+# A master's size and pin shapes: equal for the kit's three threshold
+# flavours of one cell, so a swap between them keeps the cell's wires.
+proc pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
 }
 
 # ---- retry after DRT-1231 ------------------------------------------
@@ -130,8 +161,129 @@ if {$retry} {
     puts "slice_eco_size: round $round again: [$net getName] on $pin loses its wire"
   }
   puts "slice_eco_size: round $round again with $cleared more nets routed anew"
+  # The last try routes every net again from its guides.
+  if {[env_var_exists_and_non_empty ECO_REROUTE_ALL]} {
+    source $::env(FLOW_SCRIPTS)/eco_reroute_all.tcl
+  }
   eco_detailed_route $block $round
   exit 0
+}
+
+# ---- apply the chosen changes --------------------------------------
+
+# The repairs run in a session of their own (ECO_SIZE_PHASE=choose) and
+# write the list of changes. The resizer's replace_cell, run there with
+# the incremental global route started (without which it stops in the
+# global router's callback), took the wires off every net of each cell
+# that it touched, 47 nets of cells that only changed threshold; odb's
+# own swapMaster, run here on the database as the second round left it,
+# keeps them. Threshold swaps are made before the incremental global
+# route starts; resized and moved cells after it, so that their nets
+# get new guides.
+if {$::env(ECO_SIZE_PHASE) eq "apply"} {
+  load_design $::env(ECO_SOURCE) 5_route.sdc
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set signatures [dict create]
+  set lengths [dict create]
+  foreach net [signal_nets $block] {
+    dict set signatures [$net getName] [net_signature $net]
+    dict set lengths [$net getName] [wire_length $net]
+  }
+  set fh [open $results/$change_list]
+  set lines [split [string trim [read $fh]] "\n"]
+  close $fh
+  set late {}
+  foreach line $lines {
+    lassign [split $line "\t"] kind name old new x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "slice_eco_size: the change list does not fit this database at $name ($old)"
+    }
+    set master [$db findMaster $new]
+    if {$master eq "NULL"} {
+      error "slice_eco_size: no master $new for $name"
+    }
+    if {$kind eq "threshold"} {
+      if {[pin_shapes [$inst getMaster]] ne [pin_shapes $master]} {
+        error "slice_eco_size: $old and $new differ in their pins"
+      }
+      $inst swapMaster $master
+    } else {
+      lappend late [list $inst $master $x $y $kind]
+    }
+  }
+  puts "slice_eco_size: [expr {[llength $lines] - [llength $late]}] threshold swaps made with their wires kept"
+  remove_fillers
+  if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
+    source $::env(ECO_ROUTE_LAYERS_TCL)
+  }
+  global_route -start_incremental
+  set sized {}
+  foreach change $late {
+    lassign $change inst master x y kind
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+    }
+    if {$kind eq "moved"} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    lappend sized $inst
+  }
+  puts "slice_eco_size: [llength $sized] cells resized or moved"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $sized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed 0
+  set altered 0
+  foreach net [signal_nets $block] {
+    set name [$net getName]
+    set touched [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] in $sized} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      if {[dict get $lengths $name] != [wire_length $net]} {
+        puts "slice_eco_size: [$net getName] lost part of its wire"
+        incr altered
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "ECO round $round: $changed nets to route again"
+  if {$altered > 0} {
+    error "slice_eco_size: $altered unchanged nets lost part of their wires before detailed routing."
+  }
+  global_route -end_incremental
+  if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  orfs_write_db $results/$pre_route
+  eco_detailed_route $block $round
+  exit 0
+}
+if {$::env(ECO_SIZE_PHASE) ne "choose"} {
+  error "slice_eco_size: ECO_SIZE_PHASE is choose or apply, not $::env(ECO_SIZE_PHASE)"
 }
 
 # ---- the round's timing --------------------------------------------
@@ -165,27 +317,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 eco_summary "round $round, port references measured on the routed wires"
 
-# What each net touches, and each cell's master, before the changes.
-proc net_signature {net} {
-  set parts {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]/$x/$y/[$inst getOrient]"
-  }
-  return [lsort $parts]
-}
-set signatures [dict create]
-set lengths [dict create]
-foreach net [signal_nets $block] {
-  dict set signatures [$net getName] [net_signature $net]
-  dict set lengths [$net getName] [wire_length $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-
 # The repairs' routing set-up, as in eco_route.tcl: the fillers leave and
 # the global router follows the changes.
 remove_fillers
@@ -193,6 +324,12 @@ if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
   source $::env(ECO_ROUTE_LAYERS_TCL)
 }
 global_route -start_incremental
+
+# Each cell's master before the changes, fillers aside.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 
 # ---- 2. slew and capacitance by the driver's master ----------------
 
@@ -504,116 +641,47 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap,s
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 eco_summary "round $round after setup repair by thresholds and sizes"
 
-# ---- 4. hold, only if a miss was left ------------------------------
+# ---- 4. hold --------------------------------------------------------
 
-set hold_buffers 0
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
-  set count_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]
-  puts "slice_eco_size: hold repair added $hold_buffers cells, whose nets are timed without parasitics"
-}
+# The round makes no net, so it repairs no hold miss: one left here
+# stops the stage.
 set summary [eco_summary "round $round after repairs, moved cells' nets on their old wires"]
-
-# The masters that changed, by kind.
-proc pin_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
+if {[lindex $summary 1] < 0} {
+  error "slice_eco_size: the changes leave a hold miss ([lindex $summary 1] ps), which this round cannot repair without a net."
 }
+
+# ---- the list of changes -------------------------------------------
+
+set changes {}
 set swapped 0
-set sized {}
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
-    continue
+    error "slice_eco_size: the repairs made the cell $name"
   }
   set old [dict get $masters $name]
   set new [$inst getMaster]
-  if {$old eq $new} {
+  set move [expr {$inst in $moved}]
+  if {$old eq $new && !$move} {
     continue
   }
-  if {[pin_shapes $old] eq [pin_shapes $new]} {
+  if {[pin_shapes $old] eq [pin_shapes $new] && !$move} {
+    set kind threshold
     incr swapped
   } else {
-    lappend sized $inst
+    set kind [expr {$move ? "moved" : "resized"}]
+    incr resized
   }
+  lassign [$inst getLocation] x y
+  lappend changes [join [list $kind $name [$old getName] [$new getName] $x $y] "\t"]
 }
-foreach inst $moved {
-  if {$inst ni $sized} {
-    lappend sized $inst
-  }
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "slice_eco_size: the repairs removed or added cells"
 }
-puts "slice_eco_size: [llength $sized] cells resized or moved, $swapped changed only their threshold (same pins, wires kept)"
-
-if {[env_var_exists_and_non_empty ECO_SIZE_DRY] && $::env(ECO_SIZE_DRY) == 1} {
-  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  report_check_types -max_slew -max_capacitance -violators
-  puts "slice_eco_size: ECO_SIZE_DRY is set; nothing is written"
-  exit 0
-}
-
-# ---- placement of the resized cells --------------------------------
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && $inst ni $sized
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---- the nets to route again ---------------------------------------
-
-set changed 0
-set altered 0
-foreach net [signal_nets $block] {
-  set name [$net getName]
-  set touched 0
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    set touched 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] in $sized} {
-      set touched 1
-    }
-  }
-  if {!$touched} {
-    if {[dict get $lengths $name] != [wire_length $net]} {
-      incr altered
-    }
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "ECO round $round: $changed nets to route again"
-if {$altered > 0} {
-  error "slice_eco_size: $altered unchanged nets lost part of their wires before detailed routing."
-}
-global_route -end_incremental
-if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_routing_layers -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-orfs_write_db $results/$pre_route
-
-# ---- detailed route ------------------------------------------------
-
-eco_detailed_route $block $round
+set fh [open $results/$change_list w]
+puts $fh [join $changes "\n"]
+close $fh
+puts "slice_eco_size: $resized cells resized or moved, $swapped changed only their threshold; written to $change_list"
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -violators
