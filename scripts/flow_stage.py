@@ -59,6 +59,9 @@ ECO_ROUNDS = (["ECO_ROUND=1", "ECO_SOURCE=5_route_drt.odb", "ECO_SPEF=5_4_eco.sp
 SLICE_ECO_SIZE = ROOT / "flow" / "scripts" / "slice_eco_size.tcl"
 SLICE_ECO_ROUND = ["ECO_ROUND=3", "ECO_SOURCE=5_route.odb", "ECO_SPEF=5_6_eco.spef"]
 SLICE_NO_ACCESS_LIST = "5_6_eco_no_access.txt"
+# Its routed result is extracted once more and each driver of a net over
+# the slew limit takes a lower threshold, by a swap that keeps the wires.
+SLICE_ECO_LAST = ["ECO_ROUND=3", "ECO_SOURCE=5_route.odb", "ECO_SPEF=5_7_eco.spef"]
 SLICE_ECO_RETRIES = 3
 NO_ACCESS_PIN = re.compile(r"\[ERROR DRT-1231\] Pin (\S+) does not have access point")
 
@@ -122,7 +125,10 @@ SLICE_ECO_TARGETS = STAGES["eco"][0] + [
     ["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_6_eco_extract", *SLICE_ECO_ROUND],
     ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_6_eco_choose", "ECO_SIZE_PHASE=choose",
      *SLICE_ECO_ROUND],
-    ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_6_eco", "ECO_SIZE_PHASE=apply", *SLICE_ECO_ROUND]]
+    ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_6_eco", "ECO_SIZE_PHASE=apply", *SLICE_ECO_ROUND],
+    ["run", f"RUN_SCRIPT={ECO_EXTRACT}", "RUN_LOG_NAME_STEM=5_7_eco_extract", *SLICE_ECO_LAST],
+    ["run", f"RUN_SCRIPT={SLICE_ECO_SIZE}", "RUN_LOG_NAME_STEM=5_7_eco_threshold", "ECO_SIZE_PHASE=threshold",
+     *SLICE_ECO_LAST]]
 
 # The slice's revision keeps the base slice's layout, so its ECO stage
 # only takes that database over, and its finish merges the ECO bank's

@@ -122,6 +122,52 @@ proc pin_shapes {master} {
   return $shapes
 }
 
+# The round's readings.
+proc eco_summary {when} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps  [sta::max_capacitance_violation_count]
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $when $setup $hold $slews $caps]
+  return [list $setup $hold $slews $caps]
+}
+
+# The standard cells' pins over a slew limit, from sta's own report.
+proc slew_violators {target unbound} {
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "slice_eco_size: cannot read the violator line '$line'"
+    }
+  }
+  set_max_transition $unbound [current_design]
+  set kept {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "slice_eco_size: $name near its limit is a port; left as it is"
+      continue
+    }
+    if {![standard_cell [get_cells -of_objects $pin]]} {
+      continue
+    }
+    lappend kept $name
+  }
+  return $kept
+}
+
+proc standard_cell {inst} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  return [expr {![$master isBlock] && [$master getType] eq "CORE"}]
+}
+
 # ---- retry after DRT-1231 ------------------------------------------
 
 if {$retry} {
@@ -282,6 +328,88 @@ if {$::env(ECO_SIZE_PHASE) eq "apply"} {
   eco_detailed_route $block $round
   exit 0
 }
+# ---- threshold swaps on the routed result -------------------------
+
+# The last route of every net (run 61) left three pins at 325 ps on one
+# net that the choice had timed at 305 ps, under the limit, on the wires
+# before it. This phase (ECO_SIZE_PHASE=threshold) times the routed
+# result on its own extraction and gives the driver of each net with a
+# standard cell's pin over the library's limit the lower-threshold
+# flavour of its own size (SLVT, then LVT), by odb's swapMaster, which
+# keeps every wire; no net is routed. A miss that no flavour mends, or a
+# setup or hold miss that the swaps leave, stops the stage.
+if {$::env(ECO_SIZE_PHASE) eq "threshold"} {
+  load_design $::env(ECO_SOURCE) 5_route.sdc
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set spef $results/$::env(ECO_SPEF)
+  if {![file exists $spef]} {
+    error "slice_eco_size: $spef is missing; eco_extract.tcl runs first."
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_SDC)
+  set before [eco_summary "round $round on its routed result"]
+  set lengths [dict create]
+  foreach net [signal_nets $block] {
+    dict set lengths [$net getName] [wire_length $net]
+  }
+  set swaps 0
+  set drivers {}
+  foreach pin_name [slew_violators $::env(ECO_SLEW_LIMIT) 100000] {
+    set pin [get_pins $pin_name]
+    set driver ""
+    foreach p [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $p]]
+    }
+    if {$driver eq ""} {
+      error "slice_eco_size: $pin_name is over its limit and has no driving cell"
+    }
+    if {$driver in $drivers} {
+      continue
+    }
+    lappend drivers $driver
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> stem flavour]} {
+      error "slice_eco_size: $pin_name is over its limit and its driver's master $master has no threshold flavour"
+    }
+    set mended 0
+    foreach lower {SL L} {
+      if {$lower eq $flavour || ($flavour eq "SL")} {
+        break
+      }
+      set other [$db findMaster ${stem}_ASAP7_75t_$lower]
+      if {$other eq "NULL" || [pin_shapes $other] ne [pin_shapes [$driver getMaster]]} {
+        continue
+      }
+      $driver swapMaster $other
+      incr swaps
+      puts [format "slice_eco_size: %s %s -> %s for %s, now %.1f ps" [$driver getName] $master \
+        [$other getName] $pin_name [get_property $pin slew_max]]
+      set mended 1
+      break
+    }
+    if {!$mended} {
+      error "slice_eco_size: $pin_name is over its limit and its driver $master has no lower threshold"
+    }
+  }
+  set after [eco_summary "round $round after $swaps threshold swaps"]
+  foreach net [signal_nets $block] {
+    if {[dict get $lengths [$net getName]] != [wire_length $net]} {
+      error "slice_eco_size: [$net getName] lost part of its wire in a threshold swap"
+    }
+  }
+  if {[lindex $after 0] < 0 || [lindex $after 1] < 0 || [lindex $after 2] > 0 || [lindex $after 3] > 0} {
+    error "slice_eco_size: misses remain after the threshold swaps: $after"
+  }
+  if {$swaps > 0} {
+    orfs_write_db $results/5_route.odb
+  }
+  exit 0
+}
 if {$::env(ECO_SIZE_PHASE) ne "choose"} {
   error "slice_eco_size: ECO_SIZE_PHASE is choose or apply, not $::env(ECO_SIZE_PHASE)"
 }
@@ -302,15 +430,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-proc eco_summary {when} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slews [sta::max_slew_violation_count]
-  set caps  [sta::max_capacitance_violation_count]
-  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-    $when $setup $hold $slews $caps]
-  return [list $setup $hold $slews $caps]
-}
 
 eco_summary "round $round before, routed parasitics"
 set ::clock_tree_built 1
@@ -343,40 +462,6 @@ foreach inst [$block getInsts] {
 set slew_target [expr {$::env(ECO_SLEW_LIMIT) * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 set slew_unbound 100000
 
-# The standard cells' pins over the tighter limit, from sta's own report.
-proc slew_violators {target unbound} {
-  set_max_transition $target [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[string match "*VIOLATED*" $line]} {
-      error "slice_eco_size: cannot read the violator line '$line'"
-    }
-  }
-  set_max_transition $unbound [current_design]
-  set kept {}
-  foreach name [lsort -unique $pins] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      puts "slice_eco_size: $name near its limit is a port; left as it is"
-      continue
-    }
-    if {![standard_cell [get_cells -of_objects $pin]]} {
-      continue
-    }
-    lappend kept $name
-  }
-  return $kept
-}
-
-proc standard_cell {inst} {
-  set master [[sta::sta_to_db_inst $inst] getMaster]
-  return [expr {![$master isBlock] && [$master getType] eq "CORE"}]
-}
 
 # The worst slew on any standard cell's pin of any net of an instance,
 # in ps.
