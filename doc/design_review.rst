@@ -393,10 +393,12 @@ the testbench's run list.
        tree and global route repeat run 49's). Run 60's sign-off passed
        the clocks check again; its one setup miss (-44.8 ps at SS) runs
        between the north 1 and north 2 registers' taps, 84 ps apart at
-       SS. Open until the routed slice is signed off.
+       SS, and the ECO's third round (run 61) closed it on the data side.
+       Run 61's sign-off passes every check on both slice revisions
+       (port-register skew 26.4 ps at SS, clock slew 26.9 ps). Closed.
      - trial on run 46 (``runs/slice_clock_trunk.rst``); run 49 (tree and
        global route); runs 51, 54 and 56; sign-off's clocks and slack
-       checks, runs 58 and 60
+       checks, runs 58, 60 and 61
    * - DR-41
      - A fifth of the bank's cells were hold buffers (5,307 at global
        route, run 27), taking routed utilization to 56% against 52%. The
@@ -436,10 +438,19 @@ the testbench's run list.
        with its 18 new buffers unparasitic, its route stopped on DRT-1231
        and routed every net again, and the finish and sign-off read
        -44.8 ps and 8 slew misses, through a BUFx2 that round inserted:
-       outside the record tolerance, so open.
+       outside the record tolerance. Run 61 added a third round that
+       makes no net, timed on round 2's extracted wires (where it read
+       sign-off's -44.8 ps and 8 slew pins exactly): threshold swaps,
+       three resized drivers and one repeater moved into a channel's gap
+       took it to +11.8 ps. Its route still ended as a route of every net
+       (DRT-1231 at three untouched scan pins), so a threshold pass on the
+       extraction of that route, by swaps that keep every wire, mended the
+       3 slew pins that it left (325.1 ps); the finish then read
+       +13.90 ps and sign-off +13.3 ps, within the record tolerance.
+       Run 61 gives SIGNOFF PASS on both slice revisions. Closed.
      - bank runs 47 and 47b (``runs/bank_closure.rst``); slice runs 57 and
        58 (``runs/slice_clock_trunk.rst`` section 10); runs 59 and 60
-       (section 13)
+       (section 13); run 61 (section 15)
    * - DR-43
      - The plan reserves room and about 150 ps of setup margin at the victim
        selector for the late change, but no flow setting reserved the room,

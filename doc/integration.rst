@@ -47,9 +47,9 @@ read of ``BANK_CTRL`` after reset. The two revisions are listed below.
    Hand-off folder         ``build/handoff/base/``           ``build/handoff/sparse/``
    Bank built              run 47                            run 47e, the ECO of run 47
    Bank signed off         run 47b                           run 47e
-   Slice built             run 60                            run 60, the base slice's layout
+   Slice built             run 61                            run 61, the base slice's layout
                                                              with the ECO bank
-   Slice signed off        not yet (run 60 fails)            not yet (run 60 fails)
+   Slice signed off        run 61                            run 61                          
    ======================  ================================  ================================
 
 2. Building from a clean checkout

@@ -641,3 +641,116 @@ pending rows above, which were removed while it ran. Flat timing of the
 revision reads setup -44.8 ps at SS (TNS -59.0 ps) and hold +4.7 ps at
 FF; its IR split passes at 0.52% and 1.25%. ``make handoff`` collected
 both revisions of run 60.
+
+15. Run 61, a third ECO round that makes no net
+===============================================
+
+Run 61 is run 60's slice with a third round added to its ECO stage
+(``flow/scripts/slice_eco_size.tcl``, commits a75ae20 and 3837fc0), as
+section 14 planned; rounds 1 and 2 are run 60's, taken as done with the
+reason logged beside the stamps, since neither reads the new script or
+its settings. The round extracts round 2's result again and, on those
+wires, in one session (its log ``5_6_eco_choose.log``):
+
+.. table:: Run 61, the third round's readings (its own extraction)
+
+   ==============================================  ===========================
+   Step                                            Reading
+   ==============================================  ===========================
+   before, port references measured on the wires   setup -44.8 ps, hold
+                                                   +4.3 ps, 8 slew misses
+   drivers of nets with a standard cell's pin      15 of 17 changed: 13 to the
+   over 288 ps (90% of 320 ps) take the first      SLVT flavour of their own
+   equivalent master, by area and then             size, 4 to a larger size;
+   threshold, that brings the net under 288 ps     setup +2.0 ps, 1 slew miss
+   the repeater whose input is still over          ``wire21699`` moved from
+   320 ps, on a net across the bank row, moves     (425.30, 138.78) to
+   into its channel's gap                          (416.93, 88.56) um, as a
+                                                   BUFx12f (a BUFx16f does
+                                                   not fit the gap's free
+                                                   place)
+   repair_timing with threshold swaps and          4 more threshold swaps;
+   upsizing only                                   setup +11.8 ps, hold
+                                                   +3.9 ps
+   ==============================================  ===========================
+
+The slice's numbers match sign-off's before the round: its extraction
+read -44.8 ps, +4.3 ps of hold and the same 8 slew pins that sign-off
+read on run 60. The failing path's BUFx2 ``wire22386`` became a BUFx3
+in SLVT, which took its load's slew from 351.4 to 275.5 ps. The one
+slew miss that no master could mend was ``wire21699``'s input, at the
+far end of 143 um from its driver through the channel at x 417 to
+425 um; in the gap the wire splits into about 102 and 117 um. Its two
+nets, and those of the three resized cells, are timed on their old
+wires until the finish extracts them again.
+
+The resizer's ``replace_cell``, which the round's repairs use, took the
+wires off every net of each cell that it touched (47 nets of cells that
+had only changed threshold), so the round runs in two sessions: the
+first writes its changes (``5_6_eco_changes.txt``: 16 threshold swaps,
+3 resized cells and the moved buffer), the second makes them on round
+2's database with odb's ``swapMaster``, which keeps the wires of a
+threshold swap, since the kit's three flavours of a cell have the same
+size and pins (checked for each pair). 7 nets were left to route.
+
+That route did not stay small. Its first pass reported 1,572 violations
+over the whole slice, and it stopped on DRT-1231 at a scan pin of a
+net that it had not touched, each time at another one: in the first
+attempt (``entry_q[51]/SE`` in bank 0's request queue) and in two tries
+that routed the named nets again (``entry_q[8]/SE``, then, after a
+second pass that still held 1,444 violations, ``entry_q[49]/SI``, both
+in the ingress ports). A third such try was stopped by hand in its
+second pass (1,505 violations at 60%), since at that rate of
+convergence the route of a few nets would take longer than a route of
+every net, and the last try (``ECO_REROUTE_ALL``) routes every net
+again from its guides, as rounds 1 and 2 ended. The stopped logs are
+kept as ``5_6_eco_DRT-1231_1.log`` to ``_3.log`` and
+``5_6_eco_try3_stopped.log``.
+
+That last try ended with 0 violations after 8 passes (28,365 after the
+first), in 1 h 03 min of detailed routing on 14 threads (27.9 GB at
+most), with 818,716 um of wire. Since every net was routed again, its
+wires were timed again: the round's threshold pass (commit 3cc460f)
+extracts the routed result once more and gives each driver of a net over
+320 ps the lower-threshold flavour of its own size, by a swap that keeps
+every wire. On run 61 it read setup +12.6 ps, hold +4.3 ps and 3 slew
+misses, on one net whose three loads stood at 325.1 ps (``wire21377``'s,
+timed at 305 ps on round 2's wires, where no equivalent master had
+brought it under 288 ps, so the choice had left it as it was); the one
+swap of ``wire21377`` to SLVT took them to 316.8 ps and left setup and
+hold where they were. Sign-off's own extraction of the route before the
+swap read the same three pins at 325.1 ps, and the swap on those
+parasitics gave 317.3 ps, setup +12.6 ps and hold +4.3 ps (a timing run
+on sign-off's SPEF, not kept in the repository). The finish then read
+setup +13.90 ps and no slew miss.
+
+``signoff run`` on run 61's finish, one run a level (the slice's base
+run was started again once the two pending rows that it no longer
+needed, ``dir_slice*:slack`` and ``dir_slice*:electrical``, were removed,
+since a run reads the list when it starts):
+
+.. table:: Run 61, sign-off of the slice
+
+   ===================  ============================================  =============
+   Check                Run 61                                        Run 60
+   ===================  ============================================  =============
+   verdict, dir_slice   SIGNOFF PASS (29 passed)                      SIGNOFF FAIL
+   verdict, sparse      SIGNOFF PASS (30 passed; frozen 6 of 6 with   SIGNOFF FAIL
+   revision             no change, levels on the ECO bank's PASS)
+   setup at SS          +13.3 ps (a port path from                    -44.8 ps
+                        ``link_ack1_flit[13]``)
+   hold at FF           +4.6 ps                                       +4.2 ps
+   slew                 no miss                                       8 at SS
+   DRC (deck)           passes, 289 of 1,445 windows                  passes
+   IR drop              VDD 1.25%, VSS 1.23%                          the same
+   port-register skew   26.4 ps at SS; clock slew 26.9 ps             26.4 ps
+   flat timing          setup +5.3 ps, hold +4.6 ps, both modes;      -44.8 ps
+                        fails on 21,546 unconstrained endpoints in
+                        shift mode
+   ===================  ============================================  =============
+
+The project's own SLVT share (top 1.2%), IR split (1.76% in all),
+exceptions, bank cell and scan shift checks pass on run 61; the outline
+check fails on the bank's utilization (its pending row) alone. The flat
+timing check meets setup and hold but fails on endpoints that it finds
+unconstrained in shift mode; its pending row says so.

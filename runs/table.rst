@@ -581,6 +581,24 @@ core.
      - 0
      - 0
      - ``signoff run`` on the finish: SIGNOFF FAIL on setup (one path from the north 2 registers' tap to the north 1 registers', through a BUFx2 that round 2 inserted) and 8 slew misses at SS (worst 351.4 ps), and on two pending rows under which nothing failed any more (drc, macros); DRC with no M6.W.3 marker, macros, LVS, IR 1.25%, port-register skew 26.4 ps and hold pass; flat timing -44.8 ps at SS, hold +4.7 ps; bank and bank ECO SIGNOFF PASS again on the same build (``slice_clock_trunk.rst`` section 14)
+   * - 61
+     - dir_slice
+     - ECO stage, third round
+     - +12.6
+     - --
+     - +4.3
+     - --
+     - 0
+     - run 60's rounds 1 and 2, then a third round that makes no net (commits a75ae20, 3837fc0, 3cc460f; 14 threads): on round 2's extraction -44.8 ps and 8 slew misses, as sign-off read them; 20 threshold swaps, 3 resized cells and one repeater moved into a channel's gap took it to +11.8 ps and 1 slew miss (on the moved buffer's old wire); its route of 7 nets met 1,572 violations over the slice and stopped on DRT-1231 at three other untouched scan pins in three tries, so every net was routed again (0 violations after 8 passes, 1 h 03 min, 818,716 um); a threshold pass on that route's extraction swapped one driver to SLVT for 3 pins at 325.1 ps (``slice_clock_trunk.rst`` section 15)
+   * - 61
+     - dir_slice
+     - finish and sign-off
+     - +13.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - ``signoff run`` on the finish (+13.90 ps, no slew miss): SIGNOFF PASS, setup +13.3 ps at SS (a port path from ``link_ack1_flit[13]``), hold +4.6 ps at FF, DRC, LVS, macros, IR 1.25%, port-register skew 26.4 ps and clock slew 26.9 ps; the sparse-victim slice on the same layout also SIGNOFF PASS (frozen with no change, levels on the ECO bank's PASS); flat timing meets setup (+5.3 ps) and hold (+4.6 ps) in both modes and fails on 21,546 endpoints unconstrained in shift mode (``slice_clock_trunk.rst`` section 15)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs

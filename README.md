@@ -8,30 +8,32 @@ south, counts the acks and answers the ring stop. It is built as a top,
 `dir_slice`, and four copies of the hardened bank partition `dir_bank`
 (eight ways by 256 sets in eight 256x64 SRAMs each), 34 SRAMs in all.
 
-![dir_slice with its four banks' layout merged, run 60](runs/dir_slice_run60.png)
+![dir_slice, run 61: the flow's final report picture of the routed slice, resized](runs/dir_slice_run61.png)
 
-The targets of the specification, and what sign-off measured on run 60
-(commit aa2f662, the build that `make signoff` makes, with each of its
-`signoff run` steps and own checks run on its own on that build rather than
-in one `make signoff`; figures in `runs/signoff.csv`), are listed below. Timing is at the slow corner
+The targets of the specification, and what sign-off measured on run 61
+(run 60's build with the slice's third ECO round, commit 3cc460f; each
+`signoff run` step and own check of `make signoff` was run on its own on
+that build rather than in one `make signoff`, and the bank's sign-off is
+run 60's on the same bank build; figures in `runs/signoff.csv`), are
+listed below. Timing is at the slow corner
 (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV
 and 33 ps (setup) or 8 ps (hold) uncertainty. Figures that touch the SRAMs
 rest on their typical-only views and are estimates. Runs are numbered as
 in `runs/table.rst`.
 
-| Target | Limit | Base revision (run 60) | Sparse-victim revision (run 60) |
+| Target | Limit | Base revision (run 61) | Sparse-victim revision (run 61) |
 |---|---|---|---|
 | Bank sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS**: setup +9.6 ps, hold +5.0 ps, IR drop 0.52%, clock slew 27.8 ps, power 50.5 mW | **SIGNOFF PASS**: setup +9.5 ps, hold +4.9 ps, 274 cells added and none moved (at most 400) |
-| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **not met** (SIGNOFF FAIL): setup -44.8 ps at SS on one path between two taps, 8 slew misses at SS (worst 351.4 ps against 320 ps) and 1 at TT and FF; hold +4.2 ps, IR drop 1.25%, DRC, LVS, macros and routing clean; the two rows under which nothing failed any more (drc, macros) are removed since | **not met** (SIGNOFF FAIL): the same layout and the same two misses; frozen 6 of 6 with no change, no cell added at the top, levels read the ECO bank's PASS; drc and macros failed only on the two rows that were removed during the run |
+| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS**: setup +13.3 ps at SS, hold +4.6 ps at FF, no slew miss, DRC, LVS, macros and routing clean, IR drop 1.25% | **SIGNOFF PASS**: the same layout; frozen 6 of 6 with no change, no cell added at the top, levels read the ECO bank's PASS |
 | Uncontended latency | at most 12 cycles | 11 cycles | 11 cycles |
 | Sustained rate, evenly spread | at least 2000 lookups per 1000 cycles | 2000 | 2000 |
 | Rate with random bank choice | reported | 1909 | 1909 |
-| Slice clock: port-register skew | at most 55.6 ps | 26.4 ps at SS, 20.0 ps at TT, 17.3 ps at FF; clock slew 27.0 ps | the same |
+| Slice clock: port-register skew | at most 55.6 ps | 26.4 ps at SS (run 61; 20.0 ps at TT and 17.3 ps at FF in run 60); clock slew 26.9 ps | the same |
 | IR drop, each level and their sum | 1.5% a level, 3% in all | bank 0.52%, top 1.25% (VDD), sum 1.76% | the same |
 | Bank utilization | 52% | 56.2% routed (**not met**: hold buffers; the frozen netlist, scan and tree alone take 53.8%) | the same |
 | Slice outline, channels | 5:1, 141,600 um2, channels at most 12 um | 841.54 x 168.21 um, 5.00:1, 141,555 um2; channels 10 um | the same |
 | SLVT share | at most 25% | bank 0.9%, top 1.2% | -- |
-| Flat timing, both modes, SS and FF | no negative slack | **not met**: setup -44.8 ps at SS in mission mode (TNS -55.5 ps, the path above); hold +4.7 ps; shift mode met | **not met**: setup -44.8 ps (TNS -59.0 ps); hold +4.7 ps; shift mode met |
+| Flat timing, both modes, SS and FF | no negative slack | setup +5.3 ps at SS, hold +4.6 ps at FF, both modes met; the check **fails** on 21,546 endpoints that it finds unconstrained in shift mode, not yet classified (`signoff/pending`) | setup +7.8 ps, hold +4.6 ps; the same 21,546 unconstrained endpoints |
 | Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | bank 100% and 100%, slice 100% and 100% |
 | Mutants caught | 85% and 70% | bank 93.3% and 95%, slice 90% and 100% | bank 100% and 95%, slice 96.7% and 100% |
 | Scan shift through every chain | no lost or inverted bit | bank 4 chains of 1,433 flops; slice 20 chains, 35,567 flops | bank 1,433 to 1,434 flops; slice 20 chains |
@@ -40,41 +42,37 @@ in `runs/table.rst`.
 
 ## Status
 
-Release 1.0 is not marked: the slice is not signed off in either revision (run 60).
+Release 1.0 is marked on run 61: both levels give SIGNOFF PASS in both
+revisions (the banks in run 60, the slices in run 61 on the same bank
+build). It was not reached in one `make signoff` invocation: each
+`signoff run` step and own check was run on its own, as the stages
+finished. Three items stay open in `signoff/pending` without failing
+sign-off: the bank's routed utilization (56.2% against 52%), the planned
+cell counts that the locked limits misstate, and the project's flat
+timing check, which meets setup and hold in both modes but counts
+21,546 endpoints unconstrained in shift mode that are not yet
+classified.
 
-The bank is signed off in both revisions, in the same `make signoff` run
-as the rest of the table. Its routed utilization is 56% against 52%, for
+The bank's routed utilization is 56% against 52%, for
 its hold buffers, and stays open (`signoff/pending`); a balanced bank tree
 (`make bank-balanced`, run 50) routed with 875 hold buffers against 5,307,
 but even so the frozen netlist with its scan flops and tree comes to
 53.8% before any hold repair, so 52% is not reachable in the frozen
 outline.
 
-The slice's run 58 closed what run 45 had left on the clock (the drawn
-trunk, port-register skew 25.0 ps against 79.6 ps), the grid (IR drop
-1.25% against 2.38% and 42.65%), LVS and hold, and failed on four items,
-each traced to its cause in `runs/slice_clock_trunk.rst` section 10.
-Run 60 built both levels again from an empty build folder (the earlier
-one was lost with its machine), with the trunk's M6 and M7 drawn at three
-times the minimum width from the tree on and the slice's own repairs
-inside its ECO rounds (`flow/scripts/slice_eco_repair.tcl`). The bank
-repeats run 47's figures at every step and both its revisions pass
-sign-off again (`runs/bank_closure.rst` section 4). The slice's sign-off
-on run 60 now passes DRC (no M6.W.3 marker), the macro check (the unused
-abstract is removed), LVS, IR drop (1.25%), the clocks (port-register
-skew 26.4 ps at SS) and hold (+4.2 ps), and fails on two items
-(`runs/slice_clock_trunk.rst` section 13): setup -44.8 ps at SS on one
-path between the north 1 and north 2 registers' taps, and 8 slew misses
-at SS (worst 351.4 ps against 320 ps; 22, worst 698.6 ps, in run 58).
-Both trace to the ECO stage's second round: its repairs read +11.0 ps
-with the nets that they had made unparasitic (a BUFx2 that it inserted
-drives the failing path), and its route stopped on DRT-1231 and routed
-every net again, so that no round timed the wires that sign-off reads.
-The next step is a last round that changes no net (threshold-voltage
-swaps and sizes, timed on the extraction of the route before it), and
-a DRT-1231 fallback that clears only the wires of the nets at the pin
-without access instead of every net's. `signoff/pending` lists each open
-item with its figure and cause.
+Run 60 built both levels again from an empty build folder, with the
+trunk's M6 and M7 drawn at three times the minimum width and the slice's
+own repairs inside its ECO rounds; its slice failed sign-off on setup
+(-44.8 ps, one path through a buffer that the second ECO round had
+inserted unparasitic) and 8 slew misses. Run 61 added a third ECO round
+that makes no net (`flow/scripts/slice_eco_size.tcl`,
+`runs/slice_clock_trunk.rst` section 15): on the second round's
+extracted wires, where it read sign-off's figures exactly, threshold
+swaps, three resized drivers and one repeater moved into a channel's gap
+took setup to +11.8 ps. Its small route stopped on DRT-1231 at
+untouched scan pins, so every net was routed again, and a last pass on
+that route's own extraction swapped one driver to SLVT for the three
+slew pins that it left. The finish read +13.90 ps and sign-off +13.3 ps.
 
 The sparse-victim revision (section 17 of the specification) is made by
 patches in `eco/` that `make eco-source` applies to a copy, so that the
@@ -96,12 +94,15 @@ grounds in the specification (reset, clocking and modes);
 and the scan shift simulation assert the tester rule that the multicycle
 on `scan_en` and `test_mode` rests on.
 
-Known weaknesses, besides the misses above: the slice's second ECO
-round stops on DRT-1231 at a scan pin that no repair touched (a scan
-enable in run 58, a scan input in run 60), and the fallback then routes
-every net again (1 h 34 min on 14 threads in run 60), after the round's
-last repair; each ECO round's detailed route goes over the whole bank
-although it routes few nets; a stage's digest includes its run targets
+Known weaknesses, besides the misses above: the slice's ECO rounds stop
+on DRT-1231 at scan pins that no repair touched (a scan enable in run 58,
+a scan input in run 60, three different scan pins in three tries of run
+61's third round, whose route of 7 nets met 1,572 violations over the
+whole slice in its first pass), and the fallback then routes every net
+again, so the final wires are a route that no round has timed, only
+the finish and sign-off; the cause of those first-pass violations in a
+route of a few nets is not known; each ECO round's detailed route goes
+over the whole die although it routes few nets; a stage's digest includes its run targets
 with absolute script paths, so the build cache serves only a checkout at
 the path that built it, and a checkout elsewhere runs the ECO stages
 again; the slice's first ECO round opens a gap of four rows in one
@@ -188,7 +189,15 @@ slice's rounds, before the stock repairs, `flow/scripts/slice_eco_repair.tcl`
 reads the SDC again on the routed wires, so that the ports' budgets count
 from the reference register as the routed clock places it, and repairs
 slew with sizes and buffers free; its first round also buffers the nets
-that cross the bank row at the middle of their channel. Where an input changes
+that cross the bank row at the middle of their channel. The slice's ECO
+stage then has a third round (`flow/scripts/slice_eco_size.tcl`) that
+makes no net: on the second round's extracted wires it gives drivers a
+lower-threshold or stronger master, moves a repeater across the bank row
+into its channel's gap, and repairs setup by threshold swaps and upsizing
+alone, choosing in one session and making the changes in another, where
+threshold swaps keep their wires. Its route runs again after DRT-1231
+with the named pins' nets cleared, three times at most, and then with
+every net routed again. Where an input changes
 in a way that cannot alter a stage's result (a comment, a hook left unset),
 `scripts/flow_stage.py --restamp REASON` records the present inputs for the
 existing result and logs the reason beside the stamps; the base bank's
