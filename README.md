@@ -42,7 +42,8 @@ in `runs/table.rst`.
 
 ## Status
 
-Release 1.0 is marked on run 61: both levels give SIGNOFF PASS in both
+Release 1.0 is the commit tagged `v1.0`, whose flow sources are those of
+commit 3cc460f (run 61): both levels give SIGNOFF PASS in both
 revisions (the banks in run 60, the slices in run 61 on the same bank
 build). It was not reached in one `make signoff` invocation: each
 `signoff run` step and own check was run on its own, as the stages
