@@ -50,6 +50,8 @@ module dir_bank_busy
   logic [ENTRIES-1:0]             exempt;
   logic [ENTRIES-1:0]             busy;
   logic [ENTRIES-1:0]             recall;
+  logic [ENTRIES-1:0]             stamped;
+  logic [ENTRIES-1:0]             stamp_hit;
   logic [ENTRIES-1:0]             pick;
   logic [ENTRIES-1:0][WAYS-1:0]   way_onehot;
   logic [ENTRIES-1:0][WAY_W-1:0]  way_of;
@@ -59,6 +61,12 @@ module dir_bank_busy
   logic [ENTRIES-1:0]             busy_q;
   logic [WAYS-1:0]                low_way_q;
   logic [WAYS-1:0]                wait_way_onehot;
+  logic [WAY_W-1:0]               displaced_way_q;
+  logic [GEN_W-1:0]               displaced_gen_q;
+  logic                           displaced_recall_q;
+  logic [ENTRIES-1:0]             b4_recall;
+  logic [ENTRIES-1:0][WAY_W-1:0]  b4_way;
+  logic [ENTRIES-1:0][GEN_W-1:0]  b4_gen;
 
   // ---- entries ------------------------------------------------------
 
@@ -148,6 +156,8 @@ module dir_bank_busy
     assign way_onehot[e] = WAYS'(1) << way_q;
     assign way_of[e]     = way_q;
     assign gen_of[e]     = gen_q;
+    assign stamped[e]    = stamped_q;
+    assign stamp_hit[e]  = stamp_here;
   end
 
   // ---- B3 query -----------------------------------------------------
@@ -177,14 +187,48 @@ module dir_bank_busy
 
   // ---- B4 tracker to wait on ----------------------------------------
 
-  // The entries of one set are not touched between B3 and B4, because
-  // the operation between has another set. At most one entry holds a
-  // set and way, and at most one recall runs in a set, so pick has at
-  // most one bit set.
+  // B4 judges the entries as B3 saw them. A stamp at the edge between B3
+  // and B4 may overwrite an entry of B3's set: a reservation that the
+  // stamp replaces, which busy_q still shows as busy. The way, generation
+  // and recall flag that the stamp replaced are kept here, and B4 reads
+  // them for the entry stamped at that edge (stamped_q), and the entry's
+  // own fields for every other entry, which no stamp has touched since B3.
+  // One entry is stamped a cycle, so one copy serves.
+  logic [WAY_W-1:0] displaced_way;
+  logic [GEN_W-1:0] displaced_gen;
+  logic             displaced_recall;
+
+  always_comb begin
+    displaced_way    = '0;
+    displaced_gen    = '0;
+    displaced_recall = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      displaced_way    = displaced_way    | (stamp_hit[e] ? way_of[e] : '0);
+      displaced_gen    = displaced_gen    | (stamp_hit[e] ? gen_of[e] : '0);
+      displaced_recall = displaced_recall | (stamp_hit[e] & recall[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stamp_valid) begin
+      displaced_way_q    <= displaced_way;
+      displaced_gen_q    <= displaced_gen;
+      displaced_recall_q <= displaced_recall;
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_b4
+    assign b4_recall[e] = stamped[e] ? displaced_recall_q : recall[e];
+    assign b4_way[e]    = stamped[e] ? displaced_way_q    : way_of[e];
+    assign b4_gen[e]    = stamped[e] ? displaced_gen_q    : gen_of[e];
+  end
+
+  // At most one entry held a set and way at B3, and at most one recall
+  // ran in a set, so pick has at most one bit set.
   assign wait_way_onehot = (wait_hit != '0) ? wait_hit : low_way_q;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_pick
-    assign pick[e] = busy_q[e] & (wait_recall ? recall[e] : ((way_onehot[e] & wait_way_onehot) != '0));
+    assign pick[e] = busy_q[e] & (wait_recall ? b4_recall[e] : (((WAYS'(1) << b4_way[e]) & wait_way_onehot) != '0));
   end
 
   always_comb begin
@@ -193,8 +237,8 @@ module dir_bank_busy
     wait_way     = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       wait_tracker = wait_tracker | (pick[e] ? TRACKER_W'(e) : '0);
-      wait_gen     = wait_gen     | (pick[e] ? gen_of[e]     : '0);
-      wait_way     = wait_way     | (pick[e] ? way_of[e]     : '0);
+      wait_gen     = wait_gen     | (pick[e] ? b4_gen[e]     : '0);
+      wait_way     = wait_way     | (pick[e] ? b4_way[e]     : '0);
     end
   end
 

@@ -96,8 +96,13 @@ module dir_ingress
 
   // ---- decode ------------------------------------------------------
 
-  // Port 1 never passes a waiting port 0 flit, so lookups that arrive in
-  // one cycle are issued port 0 first.
+  // Each port's head is taken when its own resource has room, so a port
+  // whose head waits holds back only that port. Port 1's room tests count
+  // a port-0 lookup or configuration record taken in the same cycle, and a
+  // port-1 lookup for a bank whose queue or in-flight limit holds back
+  // port 0's head waits on the same test: lookups of one bank that arrive
+  // in one cycle are issued port 0 first, and port 1 is never taken past a
+  // port-0 lookup for the same bank.
 
   logic same_bank;
   logic lookup1_room;
@@ -111,8 +116,7 @@ module dir_ingress
   assign lookup1_flight = (take0 && head0_lookup) ? in_flight_room2 : in_flight_room1;
   assign config1_room   = (take0 && !head0_lookup) ? config_room2 : config_room1;
 
-  assign take1 = head1_valid && (!head0_valid || take0) &&
-                 (head1_lookup ? (lookup1_room && lookup1_flight) : config1_room);
+  assign take1 = head1_valid && (head1_lookup ? (lookup1_room && lookup1_flight) : config1_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,8 +129,9 @@ module dir_ingress
   // ---- queue writes ------------------------------------------------
 
   // A queue picks its first write from port 0 whenever port 0's head is a
-  // lookup for it, taken or not, since port 1 is never taken past it. The
-  // data select then waits for no decision.
+  // lookup for it, taken or not, since a port-1 lookup for the same queue
+  // is never taken while that head waits. The data select then waits for
+  // no decision.
 
   always_comb begin
     lookup0_aimed = '0;

@@ -40,6 +40,9 @@ package dir_pkg;
   localparam int CQ_DEPTH        = 64;
   localparam int WQ_DEPTH        = 4;
   localparam int STOCK_DEPTH     = 3;
+  // Width of the credit counters for the ring stop's and the link layer's
+  // buffers: any depth up to 255 entries is held without wrapping.
+  localparam int NEIGHBOUR_CREDIT_W = 8;
 
   // ---- request opcodes ----------------------------------------------
 

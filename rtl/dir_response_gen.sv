@@ -144,13 +144,13 @@ module dir_response_gen
 
   logic       credit0_q;
   logic       credit1_q;
-  logic [4:0] credits0_q;
-  logic [4:0] credits1_q;
+  logic [NEIGHBOUR_CREDIT_W-1:0] credits0_q;
+  logic [NEIGHBOUR_CREDIT_W-1:0] credits1_q;
   logic       send0;
   logic       send1;
 
-  assign send0  = (count != 4'd0) && (credits0_q != 5'd0);
-  assign send1  = (credits1_q != 5'd0) && (send0 ? (count >= 4'd2) : (count != 4'd0));
+  assign send0  = (count != 4'd0) && (credits0_q != '0);
+  assign send1  = (credits1_q != '0) && (send0 ? (count >= 4'd2) : (count != 4'd0));
   assign pop[0] = send0 || send1;
   assign pop[1] = send0 && send1;
 
@@ -166,8 +166,8 @@ module dir_response_gen
     end else begin
       credit0_q       <= ring_rsp0_credit;
       credit1_q       <= ring_rsp1_credit;
-      credits0_q      <= credits0_q + 5'(credit0_q) - 5'(send0);
-      credits1_q      <= credits1_q + 5'(credit1_q) - 5'(send1);
+      credits0_q      <= credits0_q + NEIGHBOUR_CREDIT_W'(credit0_q) - NEIGHBOUR_CREDIT_W'(send0);
+      credits1_q      <= credits1_q + NEIGHBOUR_CREDIT_W'(credit1_q) - NEIGHBOUR_CREDIT_W'(send1);
       ring_rsp0_valid <= send0;
       ring_rsp1_valid <= send1;
       release_count   <= 2'(send0) + 2'(send1);
