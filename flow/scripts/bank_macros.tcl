@@ -61,8 +61,29 @@ dict for {way inst} $ways {
     set orientation MY
   }
   set y [expr {$y_south + ($rows - 1 - $row) * $macro_h}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+  # place_macro truncates microns to database units, which put a pair 1 nm
+  # into its neighbour. The location is passed a quarter unit above the
+  # nearest unit.
+  set x [expr {(round($x * $dbu) + 0.25) / $dbu}]
+  set y [expr {(round($y * $dbu) + 0.25) / $dbu}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -allow_overlap
   $inst setPlacementStatus FIRM
+}
+
+# place_macro counts a shared edge as an overlap, and the pairs stand
+# back to back, so its own check is off above and interiors are checked
+# here.
+dict for {way inst} $ways {
+  set box [$inst getBBox]
+  dict for {other_way other} $ways {
+    set other_box [$other getBBox]
+    if {$other_way > $way
+        && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 912 "Macros [$inst getName] and [$other getName] overlap."
+    }
+  }
 }
 puts [format "Bank macros: %d row(s), channels %.2f um wide" $rows $channel]
 
