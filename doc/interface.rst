@@ -97,10 +97,11 @@ into those registers, within the input budget. ``scan_en`` and ``test_mode`` mus
 Every flit port is credit based. The sender keeps a credit counter, sends a
 flit (``valid`` for one cycle) only while the counter is above zero, and
 decrements it for each flit sent. The receiver asserts ``credit`` for one
-cycle for each buffer entry that it frees, and the sender increments its
-counter in the cycle after it samples ``credit``. Both counters are zero in
-reset. After its reset and initialization end, the receiver returns its whole
-buffer depth in credits, one a cycle. A flit sent without a credit is a
+cycle for each buffer entry that it frees. The sender increments its
+counter in the cycle after it samples ``credit``, so a flit may be sampled
+from the second rising edge after the one that registers its credit. Both
+counters are zero in reset. After its reset and initialization end, the
+receiver returns its whole buffer depth in credits, one a cycle. A flit sent without a credit is a
 protocol error, and its effect is not defined.
 
 ``rst_n`` reaches the slice's units through a two-flop synchronizer and two
@@ -115,19 +116,19 @@ deassertion (the first rising edge after it is edge 1), because a credit
 returned while its sender is still in reset is lost. The slice keeps this
 rule for its own credits too, except after a reset in test mode.
 
-The buffer depths that the slice returns, and the least depth that it
-expects of its neighbours, are listed below.
+The buffer depths that the slice returns, and the least and greatest depths
+that it accepts of its neighbours, are listed below.
 
 .. table:: Credit depths
 
-   ====================  ======================  =====
+   ====================  ======================  ========
    Port                  Receiver                Depth
-   ====================  ======================  =====
+   ====================  ======================  ========
    ``ring_req0/1``       slice                   8
    ``link_ack0/1``       slice                   4
-   ``ring_rsp0/1``       ring stop               at least 4
-   ``link_snp0/1``       link layer              at least 4
-   ====================  ======================  =====
+   ``ring_rsp0/1``       ring stop               4 to 255
+   ``link_snp0/1``       link layer              4 to 255
+   ====================  ======================  ========
 
 The ring-stop and link-layer port logic that faces the slice is reset by the
 slice's ``rst_n``. A reset drops every flit, snoop and ack in flight at both
@@ -147,8 +148,10 @@ stretches the pulse, ``rst_n`` must be held low over at least two rising
 edges, the least that the synchronizer passes on in mission mode.
 ``test_mode`` is raised while ``rst_n`` is asserted and at least nine cycles
 before the deassertion, the multicycle allowance of its paths (the
-Matara-DIR Design Specification, section 8). The reset events of both
-modes are listed below by rising edge of ``clk``.
+Matara-DIR Design Specification, section 8). ``test_mode`` may return to
+0 from the second rising edge after the deassertion, under the tester rule
+of that section. The reset events of both modes are listed below by rising
+edge of ``clk``.
 
 .. table:: Reset events by mode
 
@@ -297,11 +300,11 @@ ordered against each other, so a snoop can reach an agent before the grant of
 a request that the directory served earlier. The slice is correct only with
 the agent rules below.
 
-1. An agent that receives a snoop of another agent's transaction (``req`` is
-   not its own number) for a line on which it has a request outstanding acks
-   at once, discards that request's grant when it arrives, keeping no copy,
-   and may send the request again. A snoop of its own transaction leaves its
-   request alone.
+1. An agent that receives a snoop for a line on which it has a request
+   outstanding, with ``req`` and ``txn`` other than that request's agent and
+   transaction number, acks at once, discards that request's grant when it
+   arrives, keeping no copy, and may send the request again. A snoop whose
+   ``req`` and ``txn`` are that request's leaves the request alone.
 2. An agent sends no request for a line until the ``EVICT_OK`` of its last
    ``EVICT`` of that line has arrived.
 3. An agent that leaves a group holds no line and has no request outstanding
@@ -320,7 +323,8 @@ reads its count and is cleared by any write. Unused bits read as 0. A write to a
 a read or write of an unlisted address, and a refused write get ``ERROR``
 and change nothing. A write's ``CFG_ACK`` carries the written data. An ``ERROR`` for an unknown opcode copies
 the agent, the transaction number and flit bits 41:26, and its bits 65:42
-are 0.
+are 0. An ``ERROR`` for a configuration request copies flit bits 41:26
+likewise.
 
 .. table:: Configuration registers
 
@@ -339,9 +343,9 @@ are 0.
    0x26 + 8b    ``BANK_CLEAR[b]``  WO    --            write: invalidate way ``cfgdata[2:0]`` of set ``CLEAR_SET``
    ===========  =================  ====  ============  =====================================================
 
-A ``GROUP_POP`` write of a value above 4, and a ``WAY_EN`` write of 0, are
-refused with ``ERROR``. A ``GROUP_POP`` write takes effect for every tracker
-activated after it. Each tracker keeps the population with which it was
+A ``GROUP_POP`` write whose data byte is above 4, and a ``WAY_EN`` write of
+0, are refused with ``ERROR``. A ``GROUP_POP`` write takes effect for every
+tracker activated after it. Each tracker keeps the population with which it was
 activated, both for its expected count and for the acks that it accepts
 (section 2.6). The write's ``CFG_ACK`` is sent once every tracker activated
 before the write has completed, and the next configuration packet is handled

@@ -372,8 +372,10 @@ number in stock and removes it. The top grants one more for every ``SNOOP``
 result that it takes. The refill takes about seven cycles from B4 through
 dispatch and the north spine, and a stock of two emptied whenever two
 snooping lookups fell inside that loop, which held B0 in about a tenth of
-the cycles of the sustained workload. With three, 12 of the 32 trackers
-wait in stocks and at most 20 are active at once.
+the cycles of the sustained workload. With three, 12 trackers wait in
+stocks while the pool has free trackers. Stocks are refilled only from free
+trackers, so once the pool is empty they drain, and up to ``TRACKERS`` can
+be active at once.
 
 5.4 Conflict queue and replay
 -----------------------------
@@ -392,9 +394,11 @@ The queue replays only its head, so one waiter on a long transaction holds
 back replays in every bank until that transaction completes. This is a known
 cost of keeping the queue in one register file.
 
-A completion is sent with ``req_waiters`` set when at least one queued
-lookup waits on its tracker at its current generation. The oldest waiter is
-then the first replay to reach the entry, and newer lookups find it busy.
+A completion is sent with ``req_waiters`` set when a ``BUSY`` result on its
+tracker entered the conflict queue while the tracker was active in its
+present use. A lookup left in the queue from an earlier use that wrapped to
+the same generation does not set it. The oldest waiter is then the first
+replay to reach the entry, and newer lookups find it busy.
 
 6. Trackers and acks
 ====================
@@ -524,7 +528,10 @@ but the retiming flops remain, so every unit still enters and leaves reset
 on a clock edge. Assertion takes effect as in mission mode, and the slice
 leaves reset at the second rising edge after the deassertion. The slice's
 own credits then start two cycles earlier than in mission mode, the one
-exception to the credit rule above.
+exception to the credit rule above. ``test_mode`` may return to 0 from the
+second rising edge after the deassertion, under the tester rule below,
+because the synchronizer holds 1 from that edge. An earlier fall asserts the
+reset again.
 
 The timing modes are listed below.
 
@@ -972,7 +979,11 @@ At two lookups per cycle each bank takes 0.5 lookups a cycle and reads in
 one cycle of two. The other half of the cycles carries the write queue, so
 the request mix must write in well under half of all cycles. Evenly spread
 requests mean that every bank takes exactly two of each eight consecutive
-requests, in random order within the eight.
+requests, in random order within the eight. The rate is promised for the
+mix of the sustained workload, which in every 16 lookups of a bank holds 8
+hits that change nothing apart from nru bits, 4 that add a sharer group, one
+snoop of an owner, one snoop of sharers, one miss in a full set and one
+``EVICT`` that changes nothing.
 
 The testbench's sustained workload measures 2,000 lookups per 1000 cycles,
 exactly the limit, and its run with a uniformly random bank choice 1,909.
@@ -996,11 +1007,12 @@ figures and the synthesized sizes at both settings are listed below.
    ==================================================  ===========  ===========
 
 ``TRACKERS`` stays at 32 because at 24 the sustained workload falls below
-two lookups per cycle. Three trackers wait in each bank's stock (section
-5.3), so 24 trackers leave 12 for transactions in progress, against 20 at
-32. At 24 the testbench found no request credit for a lookup once in the
-measured window, and that stall was not traced further. Going to 24 saves 1,340 cells in
-the top (2.8%), in the tracker pool, the ack counters and the conflict
+two lookups per cycle. Three trackers wait in each bank's stock while the
+pool has free trackers (section 5.3), so the stocks begin to drain once 12
+transactions are in progress at 24, against 20 at 32. At 24 the testbench
+found no request credit for a lookup once in the measured window, and that
+stall was not traced further. Going to 24 saves 1,340 cells in the top
+(2.8%), in the tracker pool, the ack counters and the conflict
 queue's release test. Each bank's busy table loses eight entries (160
 flops), but the bank's synthesized count did not fall, because the mapper
 used 941 more inverters. The tracker count therefore moves the slice's
@@ -1083,7 +1095,7 @@ DR-24 to DR-31), and the rest are open.
    ====  ========  ===============================================================  ===================================
    ID    Severity  Failing case                                                     Correction
    ====  ========  ===============================================================  ===================================
-   MC-1  high      A snoop overtakes an earlier grant and the agent keeps the line  agent rule, requester in snoop flit
+   MC-1  high      A snoop overtakes an earlier grant and the agent keeps the line  agent rule, request named in snoop
    MC-2  medium    A waiter still in the result path gets no reservation            bank marks busy entries it refuses
    MC-3  medium    The oldest waiter's replay gets ``RETRY`` and loses its place    tracker handed over to the waiter
    MC-4  high      A reserved entry outlives its tracker, which is stamped again    tracker handed over to the waiter
@@ -1105,14 +1117,14 @@ agent ``b`` acks with nothing held and then installs line 1 of B from the
 grant. The completion installs A, and agent ``b`` holds a line that no entry
 covers. The same race breaks ownership when the late grant is ``GRANT_E``.
 The slice cannot prevent it, because grants and snoops use different
-networks. The correction is an agent rule with one snoop field. The snoop
+networks. The correction is an agent rule with two snoop fields. The snoop
 flit carries the requesting agent in bits 82:77 and its transaction number
-in bits 98:83. An agent that receives a snoop of another agent's
-transaction for a line on which it has ``RD_S`` or ``RD_X`` outstanding
-acks it at once and discards the later grant, keeping no copy, which is
-what the model's agent does. A snoop of the agent's own transaction leaves
-its request alone. An agent also sends no request for a line until the
-``EVICT_OK`` of that line has arrived. These rules now stand in the agent
+in bits 98:83. An agent that receives a snoop for a line on which it has
+``RD_S`` or ``RD_X`` outstanding, with ``req`` and ``txn`` other than that
+request's, acks it at once and discards the later grant, keeping no copy,
+which is what the model's agent does. A snoop whose ``req`` and ``txn`` are
+that request's leaves the request alone. An agent also sends no request for
+a line until the ``EVICT_OK`` of that line has arrived. These rules now stand in the agent
 rules of the Matara-DIR Interface Specification, and the slice sends both
 fields.
 

@@ -40,6 +40,12 @@ in `runs/table.rst`.
 | Four-state, timing exceptions | no unknown control output; a proof or assertion each | none in 1,994 cycles; four of four proved on both levels | -- |
 | Placed cells | 4 x 26,000 + about 48,000 (section 11.3) | 4 x 25,267 + 48,812 (taps aside, runs 9 and 33); 47,820 synthesized at the top | 24,476 synthesized in the bank |
 
+The sustained rate is promised for evenly spread requests in the mix of the
+testbench's workload, which in every 16 lookups of a bank holds 8 hits that
+change nothing apart from nru bits, 4 that add a sharer group, one snoop of
+an owner, one snoop of sharers, one miss in a full set and one `EVICT` that
+changes nothing.
+
 ## Status
 
 Release 1.0 is the commit tagged `v1.0`, whose flow sources are those of
