@@ -11,11 +11,16 @@ of the hardened bank partition ``dir_bank``. Its ports, flits and registers
 are defined in the Matara-DIR Interface Specification, and its behaviour in
 the Matara-DIR Design Specification.
 
-Every measured figure below names the run that made it, as numbered in
-the run table. The SRAM macros (``fakeram_256x64`` in the banks,
+These notes describe release 1.0, the commit tagged ``v1.0``, whose flow
+sources are those of commit 3cc460f. Its banks are the layout of run 60 and
+its slices that of run 61, which was built on the same banks. Every
+measured figure below names the run that made it, as numbered in the run
+table. Where the release's own figure was not recorded, the figure of an
+earlier run is given under that run's number, or the figure is marked as
+not measured. The SRAM macros (``fakeram_256x64`` in the banks,
 ``fakeregfile_64x64`` in the top) have typical timing views only, so every
-figure that rests on them is marked as an estimate. The bank is signed off
-in both revisions, and the slice in neither (section 10).
+figure that rests on them is an estimate. Release 1.0 is not signed off,
+and three RTL faults are known in it (section 10).
 
 1. Revisions
 ============
@@ -42,14 +47,15 @@ read of ``BANK_CTRL`` after reset. The two revisions are listed below.
                                                              most one present line, else as
                                                              the base
    ``BANK_CTRL`` at reset  0x00                              0x02
-   Bank scan chain 2       1,433 flops, inverting (run 47)   1,434 flops, non-inverting
-                                                             (run 47e)
+   Bank scan chain 2       1,433 flops, inverting (run 60)   1,434 flops, non-inverting
+                                                             (run 60)
    Hand-off folder         ``build/handoff/base/``           ``build/handoff/sparse/``
-   Bank built              run 47                            run 47e, the ECO of run 47
-   Bank signed off         run 47b                           run 47e
-   Slice built             run 61                            run 61, the base slice's layout
+   Bank layout             run 60                            run 60, the ECO of run 60's
+                                                             base bank
+   Bank sign-off           SIGNOFF PASS (run 60)             SIGNOFF PASS (run 60)
+   Slice layout            run 61                            run 61, the base slice's layout
                                                              with the ECO bank
-   Slice signed off        run 61                            run 61                          
+   Slice sign-off          SIGNOFF PASS (run 61)             SIGNOFF PASS (run 61)
    ======================  ================================  ================================
 
 2. Building from a clean checkout
@@ -59,10 +65,11 @@ Both revisions build from the repository's own checkout with the installed
 tools: OpenROAD-flow-scripts with its ASAP7 platform, Yosys, OpenROAD,
 Verilator, Icarus Verilog, KLayout, Python 3 and the sign-off command. Each
 flow stage runs again only when the content of its inputs changes.
-``THREADS`` sets the thread count (8 by default). The slice's detailed
-route took 1 h 41 min on 12 threads at a peak of 29.0 GB (run 43), so a
-machine with at least 32 GB is needed. The targets are listed below in the
-order in which they build.
+``THREADS`` sets the thread count (8 by default). The slice's largest
+route, that of its second ECO round, took 1 h 34 min on 14 threads at a
+peak of 31.1 GB (run 60, which run 61 keeps), so a machine with at least
+32 GB is needed. The targets are listed below in the order in which they
+build.
 
 .. table:: Build targets
 
@@ -119,10 +126,11 @@ typical and fast corners are one and the same extraction, and the
 corners differ only in their Liberty. The flow writes that one SPEF, and
 the hand-off copies it under each corner's name. The target stops if the
 platform ever holds a second rule set. Sign-off extracts its own SS, TT
-and FF parasitics from the same rules, and they match the flow's SPEF line
-for line apart from the date line (bank run 47 against sign-off run 47b,
-the sparse-victim bank run 47e against its own sign-off, slice run 43
-against sign-off run 45).
+and FF parasitics from the same rules. They matched the flow's SPEF line
+for line apart from the date line for bank run 47 against sign-off run
+47b, the sparse-victim bank run 47e against its own sign-off, and slice run
+43 against sign-off run 45. No such comparison is recorded for runs 60
+and 61.
 
 The SDC files count every port delay from the mean clock arrival at the
 level's registers. They take that reference from ``at_mean_arrival`` in the
@@ -131,21 +139,23 @@ clock with a reference pin once the clock tree is built. A tool without
 that file must put the mean arrival of section 6 in its place.
 
 Each Liberty view is written from the final database with its own SPEF, one
-corner in a session of its own. The bank's views exist for both revisions
-(runs 47 and 47e). The two LEF files are identical, and the two sets of
-Liberty views have the same pins and arcs and differ only in their figures
-(section 6 gives those of the clock pin). The slice's views and its LEF
-come from ``make slice-views``, which has not yet been run on a routed
-slice (section 10).
+corner in a session of its own. For the banks of runs 47 and 47e the two
+LEF files were identical, and the two sets of Liberty views had the same
+pins and arcs and differed only in their figures (section 6 gives those of
+the clock pin). No such comparison is recorded for run 60. The slice's views
+and its LEF come from ``make slice-views``. ``make handoff`` collected
+both revisions' folders from run 60, and no collection from run 61's
+finish, the release's slice layout, is recorded.
 
 4. Outline and pins
 ===================
 
-The slice is 841.536 x 168.21 um (5.00 : 1), with the four banks in a row
-(``u_bank0`` at the west end to ``u_bank3`` at the east end) and a 30 um
-north spine and a 40 um south spine (run 33). It uses M1 to M7 and leaves
-M8 and above to the chip. Each bank is 202.338 x 96.12 um (run 27), placed
-at y = 41.01 um, banks 2 and 3 mirrored (MY).
+The slice is 841.536 x 168.21 um (5.00 : 1, 141,555 um2 in run 61), with
+the four banks in a row (``u_bank0`` at the west end to ``u_bank3`` at the
+east end) and a 30 um north spine and a 40 um south spine (run 33). It
+uses M1 to M7 and leaves M8 and above to the chip. Each bank is
+202.338 x 96.12 um (run 27), placed at y = 41.01 um, banks 2 and 3
+mirrored (MY).
 
 The pins below are read from an abstract written from run 43's routed
 database with OpenROAD's ``write_abstract_lef -bloat_occupied_layers``, the
@@ -222,28 +232,33 @@ spine takes 778 ps (70% of the period) and the bank side 333 ps, in both
 directions, and every bank port carries that 778 ps as its input or output
 delay in the bank's own constraints.
 
-The slack that sign-off measured at the ports is listed below. The ring
-and link ports met their budgets at every corner in run 45, and the bank's
-ports met theirs at every corner and in both modes in both revisions
-(sign-off runs 47b and 47e). The bank's figures are those of mission mode.
+The ring and link ports met their budgets at every corner in the slice's
+sign-off of run 61, in both revisions. Its worst setup path of all is an
+input path from ``link_ack1_flit[13]`` (+13.3 ps at SS), and the worst
+hold anywhere in the slice is +4.6 ps at FF. Its other port figures were
+not recorded. The banks' ports met their budgets at every corner and in
+both modes in run 60, whose sign-off recorded only the bank's worst setup
+and hold (+9.6 ps and +5.0 ps, and +9.5 ps and +4.9 ps in the
+sparse-victim bank). The port slack of each kind is therefore given below
+from runs 47b and 47e, whose ECO and sign-off figures run 60 repeated. The
+bank's figures are those of mission mode.
 
-.. table:: Worst slack at the ports
+.. table:: Worst slack at the bank's ports, runs 47b and 47e
 
-   ==========================  ==============  ==============  ===============
-   Path                        Slice, run 45   Bank, run 47b   Sparse-victim
-                                                               bank, run 47e
-   ==========================  ==============  ==============  ===============
-   Input setup (SS)            +19.6 ps        +39.2 ps        +14.1 ps
-   Input hold (FF)             +15.9 ps        +5.0 ps         +4.9 ps
-   Output setup (SS)           +295.4 ps       +131.7 ps       +131.9 ps
-   Output hold (FF)            +27.6 ps        +43.4 ps        +44.0 ps
-   ==========================  ==============  ==============  ===============
+   ==========================  ==============  ===============
+   Path                        Bank, run 47b   Sparse-victim
+                                               bank, run 47e
+   ==========================  ==============  ===============
+   Input setup (SS)            +39.2 ps        +14.1 ps
+   Input hold (FF)             +5.0 ps         +4.9 ps
+   Output setup (SS)           +131.7 ps       +131.9 ps
+   Output hold (FF)            +43.4 ps        +44.0 ps
+   ==========================  ==============  ===============
 
-The slice's worst input setup path runs from ``link_ack0_flit[13]`` into
-the ack counter's live-agent test. In both bank revisions the worst input
-setup path runs from ``rst_n`` into ``u_cfg.valid_q``, the configuration
-port's valid register, and the worst data input is ``req_tag[0]`` (+57.5 ps
-in run 47b, +59.2 ps in run 47e). The bank's worst input hold path runs
+In both bank revisions the worst input setup path runs from ``rst_n``
+into ``u_cfg.valid_q``, the configuration port's valid register, and the
+worst data input is ``req_tag[0]`` (+57.5 ps in run 47b, +59.2 ps in run
+47e). The bank's worst input hold path runs
 from ``rst_n`` into the bank's reset register ``rst_n_q`` in run 47b, and
 from ``req_way[0]`` into the request register in run 47e. The bank's
 worst output setup path ends at ``res_snp_owner[4]`` and its worst output
@@ -261,8 +276,10 @@ The bank's insertion delay, as its Liberty views give it (the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin),
 is listed below for both revisions, from the views of run 47 and run 47e,
 with the mean arrival at the bank's registers that sign-off measured on
-each (runs 47b and 47e). The bank's tree drives the SRAMs' clock pins, which
-load it as their typical views state, so these figures are estimates.
+each (runs 47b and 47e). These arcs were not read from the views of run
+60, the release's bank, which repeated run 47's ECO and sign-off figures.
+The bank's tree drives the SRAMs' clock pins, which load it as their
+typical views state, so these figures are estimates.
 
 .. table:: Bank clock insertion delay, runs 47 and 47e (estimates)
 
@@ -279,19 +296,21 @@ load it as their typical views state, so these figures are estimates.
    =======  =============  ===================  ===================  =============  =============
 
 The slice's tree hangs each bank on the mean of its rise arcs at the slow
-corner (262 ps), and runs 49 and 56 take it from run 47's views. The
-sparse-victim slice keeps the base slice's tree, so its banks are clocked
-about 1.5 ps later than the tree was balanced for. Sign-off keeps the
-bank's 300 port registers within 20.9 ps of their mean arrival at SS in
-run 47b and within 23.4 ps in run 47e, against a limit of 55.6 ps.
+corner (262 ps in run 47's view). The sparse-victim slice keeps the base
+slice's tree, so its banks are clocked about 1.5 ps later than the tree
+was balanced for (runs 47 and 47e). Sign-off kept the bank's 300 port
+registers within 20.9 ps of their mean arrival at SS in run 47b and within
+23.4 ps in run 47e, against a limit of 55.6 ps.
 
 The slice's latency is given from sign-off's timing of run 60's routed
-slice, with the
-banks by their views and every net on extracted parasitics. It rests on the
-banks' views, so it is an estimate too. The port budgets of section 5 count
-from this mean arrival, so the chip must clock the slice's ``clk`` pin
-earlier than the neighbours' port registers by about this much. The figures
-are listed below.
+slice, with the banks by their views and every net on extracted
+parasitics. Run 61 kept run 60's clock tree, and its sign-off read the
+same 26.4 ps at the port registers at SS, with a clock slew of 26.9 ps.
+Its mean arrivals and its TT and FF figures were not recorded. The latency
+rests on the banks' views, so it is an estimate too. The port budgets of
+section 5 count from this mean arrival, so the chip must clock the slice's
+``clk`` pin earlier than the neighbours' port registers by about this
+much. The figures are listed below.
 
 .. table:: Slice clock latency, sign-off run 60 (estimates)
 
@@ -304,11 +323,11 @@ are listed below.
    FF      500.0 ps                17.3 ps (0 of 1,472 over)       55.6 ps
    ======  ======================  ==============================  ============
 
-The drawn trunk (specification, section 13) clocked every bank within
-4.6 ps of its target at SS and 8.7 ps at FF after the tree (run 49, not
-measured again on the routed slice); run 45's tree, grown from the west pin,
-had clocked bank 3 about 157 ps late. The mean arrival is about 140 ps
-later than run 45's, for the trunk's run to the middle of the slice.
+The drawn trunk (the Matara-DIR Design Specification, section 13)
+clocked every bank within 4.6 ps of its target at SS and 8.7 ps at FF
+after the tree (run 49). Run 60's tree, which run 61 keeps, repeated run
+49's, with the bank clock pins at 456.3 to 457.3 ps. The bank clock pins
+were not measured on the routed slice.
 
 7. Power grid
 =============
@@ -327,44 +346,37 @@ layers, widths and pitches are listed below.
    bank and spines   M5 straps                               0.12         5.4
    bank and spines   M6 straps (bank supply pins)            0.288        5.4
    SRAMs             M5 straps over the macro's M4 rails     0.12         2.7
-   slice             M7 straps (slice supply pins)           0.544        10.8 (run 43)
+   slice             M7 straps (slice supply pins)           0.544        10.617
    ================  ======================================  ===========  ================
 
 The layers are joined M1 to M2, M2 to M5, M5 to M6 and M6 to M7, and each
 macro's M4 rails to the M5 straps over it. The M7 straps cross each bank
-and join its M6 supply pins. Run 43 has 78 straps of each supply at
-10.8 um. The grid script now sets the pitch to the bank pitch (212.338 um)
-over 20 straps, 10.617 um, so that a VDD and VSS pair is centred on every
-bank, and the slice's builds take it from run 48 on, run 56 included.
+and join its M6 supply pins. Their pitch is the bank pitch (212.338 um)
+over 20 straps, so that a VDD and VSS pair is centred on every bank.
 
 The static drop allowed on each rail is 3%, shared out as 1.5% inside each
 bank and 1.5% in the top, since the drops of the two levels add. Each SRAM
-is counted at 2.5 mW, so every drop figure is an estimate. The latest
-figures are listed below.
+is counted at 2.5 mW, so every drop figure is an estimate. The release's
+figures are listed below for both revisions, which drop alike.
 
 .. table:: Static IR drop (estimates)
 
-   ===================  ======  =======  =======  ======  ==================================
-   Level                Share   VDD      VSS      Run     Worst point
-   ===================  ======  =======  =======  ======  ==================================
-   bank                 1.5%    0.52%    0.44%    47b     VDD at a clock buffer
-                                                          (``clkbuf_5_10_0_clk_regs``), VSS
-                                                          at an SRAM's clock leaf buffer
-   bank, sparse-victim  1.5%    0.52%    0.44%    47e     as run 47b
-   top                  1.5%    1.25%    1.23%    58      VDD at the conflict queue's
-                                                          register file (5.3, 21.0 um), VSS
-                                                          at the tracker payload's (836.3,
-                                                          21.0 um)
-   ===================  ======  =======  =======  ======  ==================================
+   ===================  ======  =======  =======  ==========
+   Level                Share   VDD      VSS      Run
+   ===================  ======  =======  =======  ==========
+   bank                 1.5%    0.52%    0.44%    VDD 60,
+                                                  VSS 47b
+   top                  1.5%    1.25%    1.23%    61
+   bank and top         3%      1.76%    --       61
+   ===================  ======  =======  =======  ==========
 
-The bank's worst drop is 3.61 mV on VDD and 3.06 mV on VSS in both
-revisions. The top's VSS rail in the south spine had lost its via stacks
-to the banks' grid halo in run 43, and the halo is 0.5 um from run 46 on.
-The VDD drop into bank 2 came from M7 straps that did not follow the bank
-pitch, so that the stacks nearest the middle of some of its M6 pins stood
-about 5 um away. The grid of run 48 on centres a pair on every bank; on
-it the routed slice of runs 58 and 60 drops 8.72 mV on VDD and 8.59 mV on VSS,
-and each rail's bank and top drops add up to at most 1.76%.
+The bank's VSS drop and the worst points were not recorded for runs 60 and
+61, so they are given from earlier runs. In the bank (runs 47b and 47e)
+the worst drop is 3.61 mV on VDD at a clock buffer
+(``clkbuf_5_10_0_clk_regs``) and 3.06 mV on VSS at an SRAM's clock leaf
+buffer. In the top (run 58) it is 8.72 mV on VDD at the conflict queue's
+register file (5.3, 21.0 um) and 8.59 mV on VSS at the tracker payload's
+(836.3, 21.0 um).
 
 8. Reset and test
 =================
@@ -392,8 +404,8 @@ first after the event).
    7th after ``rst_n`` rises           the neighbours' port logic must have left reset
    8th after ``rst_n`` rises           the first edge on which either side may return a credit; the slice
                                        returns its 4 ``link_ack`` credits on each port, one a cycle, and
-                                       the neighbours their ``ring_rsp`` and ``link_snp`` credits (at
-                                       least 4 each)
+                                       the neighbours their ``ring_rsp`` and ``link_snp`` credits (4 to
+                                       31 each in release 1.0, section 10)
    264th after ``rst_n`` rises         the slice returns its first ``ring_req`` credit, once each bank has
                                        written every set invalid (256 cycles), then one a cycle up to 8
                                        on each port
@@ -402,9 +414,9 @@ first after the event).
 The testbench's reset run sees the first request credit 264 cycles
 after ``rst_n`` rises, sends a request in the first cycle that the credit
 allows, after the first reset and after every reset in mid-traffic, and
-checks its response (sign-off bench, run 45). A request sent in that cycle
-is served like any other. ``BANK_CTRL`` reads 0x00 after every reset in the
-base revision and 0x02 in the sparse-victim revision.
+checks its response (the bench of run 61's sign-off). A request sent in
+that cycle is served like any other. ``BANK_CTRL`` reads 0x00 after every
+reset in the base revision and 0x02 in the sparse-victim revision.
 
 8.2 Modes and tester rule
 -------------------------
@@ -443,24 +455,29 @@ the bit shifted in at ``scan_in``.
    Chains                               Base          Sparse-victim  Polarity, base  Polarity,       From
                                                                                      sparse-victim
    ===================================  ============  =============  ==============  ==============  ================
-   bank chains 0, 1 and 3               1,433 flops   1,433 flops    inverting       inverting       runs 47, 47e
-   bank chain 2                         1,433 flops   1,434 flops    inverting       non-inverting   runs 47, 47e
-   slice 0 to 15, but 2, 6, 10 and 14   1,433 flops   1,433 flops    inverting       inverting       run 60
-   slice 2, 6, 10 and 14                1,433 flops   1,434 flops    inverting       non-inverting   run 60
-   slice 16, 17 and 18                  3,160 flops   3,160 flops    non-inverting   non-inverting   run 60
-   slice 19                             3,159 flops   3,159 flops    inverting       inverting       run 60
-   slice, all chains                    35,567 flops  35,571 flops                                   run 60
+   bank chains 0, 1 and 3 (slice        1,433 flops   1,433 flops    inverting       inverting       run 60
+   chains 4b, 4b + 1 and 4b + 3)
+   bank chain 2 (slice chains 2, 6,     1,433 flops   1,434 flops    inverting       non-inverting   run 60
+   10 and 14)
+   slice 16, 17 and 18                  3,160 flops   3,160 flops    non-inverting   non-inverting   run 58
+   slice 19                             3,159 flops   3,159 flops    inverting       inverting       run 58
+   slice, all chains                    35,567 flops  35,571 flops                                   run 61, the
+                                                                                                     sparse-victim
+                                                                                                     total derived
    ===================================  ============  =============  ==============  ==============  ================
 
 The new ``SPARSE`` flop of the sparse-victim revision joins bank chain 2
 between ``u_select.b3_victim[4]`` and ``[5]`` (run 47e), so that chain has
-one flop and one inverting stage more and is non-inverting. The scan shift
-simulation traced and passed all four chains of the routed bank in both
-revisions, every scan flop on a chain (5,732 in run 47, 5,733 in run 47e),
-and passed every chain of run 43's final slice netlists. The sparse-victim
-slice is not yet built, so its figures marked derived are run 43's with
-the ECO bank's chain 2 in place of the base bank's, and its chains are not
-yet simulated. A full load takes 3,144 shift cycles (31.44 us at 10 ns) in
+one flop and one inverting stage more and is non-inverting. The
+sparse-victim slice is the base slice's layout with the ECO bank, so its
+total is the base slice's with one flop more in each bank. The lengths of
+the top's four chains were not recorded for run 61, whose top has the
+same 12,639 scan flops as run 58's, so they are given from run 58.
+
+The scan shift simulation passed every chain of the release's four
+databases (the base and sparse-victim banks of run 60 and slices of run
+61), with no bit lost or inverted. A full load takes as many shift cycles
+as the longest chain has flops, 3,160 in run 58 (31.6 us at 10 ns), in
 both revisions.
 
 9. Configuration registers
@@ -513,62 +530,53 @@ as the base revision. A write reaches the bank two edges after its
 10. Sign-off status
 ===================
 
-The bank is signed off in both revisions. The base bank's sign-off on run
-47 ends SIGNOFF PASS in every mode and corner (run 47b), with setup
-+9.6 ps at SS and hold +5.0 ps at FF, and the sparse-victim bank's on
-run 47e ends SIGNOFF PASS on its own configuration, with setup +9.5 ps,
-hold +4.9 ps and 274 cells added of the 400 allowed. Neither slice is
-signed off, so neither revision is signed off as a whole. The base slice's
-last sign-off (run 45) fails, and the sparse-victim slice has not been
-built. The items that stand open are listed below with their figures.
+Release 1.0 is not signed off. The design is signed off only when one
+``make signoff`` run gives SIGNOFF PASS at every level and the project's
+own checks pass. Every ``signoff run`` of both levels in both revisions
+gave SIGNOFF PASS, the banks in run 60 and the slices in run 61 on the same
+bank build, but each was run on its own and not in one ``make signoff``.
+Of the project's own checks, flat timing fails. The items that stand open
+in ``signoff/pending`` are listed below with their figures.
 
-.. table:: Open items
+.. table:: Open items of release 1.0
 
-   ======================  ==========================================================  ======
-   Item                    Figure                                                      Run
-   ======================  ==========================================================  ======
-   bank utilization        56.2% routed against 52%, for hold buffers (56.3% in the    47b,
-                           sparse-victim bank)                                         47e
-   slice setup             -94.5 ps at SS, 21 endpoints, through buffers that the      45
-                           slice's ECO stage timed without parasitics
-   slice hold              -24.3 ps at FF, 45 endpoints at bank 3's inputs             45
-   slice clocks            port registers 79.6 ps from their mean at SS against        45
-                           55.6 ps, and clock slew 106.5 ps at TT against 60 ps on
-                           one pin
-   slice electrical        110 slew misses at SS (worst 664 ps against 320 ps)         45
-   slice macros and LVS    the slice's layout kept the placed bank's abstract:         45
-                           12 differences from the routed bank's LEF and 2 shorts
-                           into banks 1 and 2
-   slice IR drop           VSS 42.65% and VDD 2.38% against the top's 1.5%             45
-                           (estimate)
-   flat timing             -180.3 ps setup at SS (mission) and -29.6 ps hold at FF     45
-                           (shift), from a north spine register that synthesis had
-                           merged for all four banks
-   slice levels            the slice has not been signed off on the signed-off bank's  --
-                           GDS and views
-   sizes                   the locked cell settings (52,000 bank, 36,000 top) are not  --
-                           the planned sizes; the size check passes at both levels
-   ======================  ==========================================================  ======
+   ====================  ======================================================  =====
+   Item                  Figure                                                  Run
+   ====================  ======================================================  =====
+   ``flat-timing``       Both modes met, with setup +5.3 ps at SS (mission       61
+                         mode, +7.8 ps in the sparse-victim revision) and
+                         hold +4.6 ps at FF, but 21,546 endpoints are
+                         unconstrained in shift mode at both corners, in
+                         both revisions. In that mode the check leaves
+                         the registers behind clock gates unclocked, because
+                         OpenSTA passes no clock edge through an ICG whose
+                         SE pin is held at 1 by the mode's case analysis. It
+                         also gives the banks' SRAMs a 5% derate instead of
+                         10%. The check is being corrected.
+   ``bank-utilization``  56.2% after routing against 52%, for hold buffers       60
+                         (56.3% in the sparse-victim bank of run 47e). The
+                         frozen netlist with its scan flops and clock tree
+                         alone takes 53.8%.
+   ``planned-cells``     The locked cell settings (36,000 top, 52,000 bank)      --
+                         are not the planned sizes, which are about 48,000
+                         synthesized cells at the top (47,820 in run 61) and
+                         26,000 in the bank. The size check passes at both
+                         levels.
+   ====================  ======================================================  =====
 
-The base slice is being built again from synthesis, with the north
-spine's registers kept for each bank (review finding DR-39), the 0.5 um
-grid halo, the M7 straps centred on every bank, the drawn clock trunk and
-run 47's bank views. Run 56 has routed it, with its tree and global route
-as in run 49, and its ECO stage had not finished when these notes were
-written. Every slice figure in these notes is therefore from runs 43 and
-45, and the slice's hand-off views will come from run 56 or a later run.
+Three RTL faults were found in release 1.0, in both revisions, and are
+mended on the main branch (commit a295700). The mended RTL has not yet
+been laid out or signed off. The faults are these:
 
-The slice's Liberty views have not been written for any routed slice, so
-the slice's latency in section 6 is sign-off's measurement, and the slice
-pins of section 4 come from an abstract written from run 43's database
-outside the flow.
-
-The sparse-victim bank was made on run 47's routed database (run 47e). Its
-victim registers keep at least +17.6 ps of setup at SS
-(``u_select.b3_victim[6]``), against +20.8 ps at ``u_select.b3_victim[7]``
-in the base bank (runs 47e and 47, on the flow's extraction, which
-sign-off's slow-corner parasitics match). Sign-off found no change of
-port, pin, outline or clock tree beyond the ``SPARSE`` flop on its clock
-leaf. The sparse-victim slice has not been built, since it is made from
-the finished base slice, so that revision has no slice run, no slice
-sign-off and no hand-off folder yet.
+* The response and snoop credit counters wrap at 32 credits, so a ring
+  stop or link layer with a 32- or 64-entry buffer gets no response or no
+  snoop at all. The Matara-DIR Interface Specification (section 2.2) gives
+  4 to 255 entries for the ring stop's and the link layer's buffers, but
+  release 1.0 holds only up to 31. A chip that integrates release 1.0 must
+  keep those buffers at 31 entries or fewer.
+* Port 1 of the ingress takes no request while the request at the head of
+  port 0 waits.
+* A BUSY result can name a tracker that was stamped again between B3 and
+  B4, which leaves a way reserved in the wrong set. For a while after it,
+  wrong victims are chosen and extra BUSY results are returned. No data is
+  lost and the slice does not hang.
