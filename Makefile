@@ -199,7 +199,7 @@ SIGNOFF_OUT  := build/signoff
 FLAT_SLOW    ?= SS
 FLAT_FAST    ?= FF
 
-.PHONY: own-checks check-slvt check-outline check-ir-split flat-timing check-ir-split-eco flat-timing-eco check-bank-cell
+.PHONY: own-checks check-slvt check-outline check-ir-split flat-timing check-ir-split-eco flat-timing-eco check-bank-cell flat-timing-case
 
 # Skew at the port registers is left to sign-off's clocks check.
 own-checks: check-slvt check-outline check-ir-split flat-timing check-exceptions check-ir-split-eco flat-timing-eco check-bank-cell
@@ -232,6 +232,12 @@ check-ir-split-eco:
 
 flat-timing-eco:
 	$(call FLAT_TIMING,flat_timing_eco,dir_bank_eco,dir_slice_eco)
+
+# The flat timing check on its small case in tests/flat_timing, which it must
+# pass, and on the same case with a register clocked from a register
+# output, which it must fail.
+flat-timing-case:
+	python3 scripts/flat_timing_case.py
 
 # Each slice revision's GDS must carry its own revision's bank cell.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

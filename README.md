@@ -173,6 +173,7 @@ half an hour on 8 threads. The main targets are listed below.
 | `make bank-views` | the bank to GDS and its timing views from the routed bank, one corner a session |
 | `make four-state`, `make bank-scan-shift` | the project's four-state and scan shift simulations |
 | `make own-checks` | SLVT share, outline and channels, IR split and flat timing of both revisions, the timing exceptions, and each slice revision's bank cell against both banks' GDS, on the final databases |
+| `make flat-timing-case` | the flat timing check on a small synthesized slice and bank with gated scan chains (`scripts/flat_timing_case.py`, `tests/flat_timing/`), which it must pass, and on the same case with one register clocked from a register output, which it must fail (about 25 s) |
 | `make bank-balanced` | the bank with its balanced clock tree, from the base placement, as the variant `bal` |
 | `make signoff` | every level to GDS, the sign-off command on each and the project's own checks (hours, outside CI) |
 | `make eco-source`, `make eco-bench`, `make eco-compare` | the sparse-victim revision's patched copy in `build/eco/sparse`, its testbench, and both revisions' ports compared with the bit cleared |
