@@ -15,7 +15,8 @@ the routed slice. DR-40 to DR-44 came from the first full sign-off of both
 levels. DR-45 to DR-60 came from a review of the sparse-victim change,
 made before its patch was written by a reader who had only the
 specification's section 17 and the ECO's plan, and who worked concrete
-cases through them.
+cases through them. DR-61 to DR-63 are faults of the RTL that were found
+at the slice's ports after release 1.0 and mended in its RTL.
 
 1. Findings
 ===========
@@ -611,3 +612,44 @@ the testbench's run list.
      - low
      - Section 17 cites the install rule of section 3.3 (nru 0).
      - ``test=sparse`` case of repeated misses in one set
+   * - DR-61
+     - A ring stop or link layer with a 32-entry buffer returns 32 credits
+       after reset. The response and snoop generators counted credits in
+       five bits, which wrapped to 0, so no response or snoop was ever
+       sent. A depth of 33 acted as 1 and one of 64 as 0.
+     - high
+     - The credit counters are eight bits wide and hold any depth up to
+       255.
+     - ``test=contention`` case ``neighbour_depths`` (depths 32, 64 and
+       255 on both port pairs)
+   * - DR-62
+     - Port 1 of the ingress was taken only when port 0's head was absent
+       or taken. A population write waiting for an active tracker, with
+       configuration reads behind it, or a port-0 lookup for a bank with
+       an empty tracker stock, held every port-1 lookup for the length of
+       the wait. In the first case 18 of 40 port-1 lookups waited, the
+       longest for 349 cycles.
+     - medium
+     - Each port's head is taken on its own room tests. A port-1 lookup
+       for the bank that holds back port 0's head waits on the same test,
+       so lookups of one bank that arrive in one cycle are still issued
+       port 0 first.
+     - ``test=contention`` cases ``port_one_beside_config`` and
+       ``port_one_beside_stalled_bank`` (every port-1 lookup answered
+       within 12 cycles, and two lookups of one bank in one cycle)
+   * - DR-63
+     - A tracker whose completion left its way reserved for a waiter is
+       stamped again for way 0 of another set at the edge at which a
+       lookup of the reserved set moves from B3 to B4. B4 read the new
+       generation, so the lookup waited on the new transaction, whose
+       completion then reserved a way that no replay released. A hit on
+       that way returned ``BUSY`` and a miss in its set could not recall
+       it. A miss waiting on a reserved recall named no entry and waited
+       on tracker 0.
+     - high
+     - For the entry stamped at that edge, B4 reads the way, generation and
+       recall flag that the stamp replaced, as B3 saw them.
+     - ``test=trackers`` cases ``stamp_over_reservation`` and
+       ``stamp_over_recall_reservation``, with ``recall_beside_busy_way``,
+       ``reserved_ways`` and the reservation sweeps for B4's choice among
+       entries that no stamp has touched

@@ -8,7 +8,7 @@
  
  # ---- bank result kinds named by X_WAY -----------------------------
  
-@@ -272,13 +273,13 @@
+@@ -274,13 +275,13 @@
          self.model.stale_ack()
          return self.control(STALE, 0, 0, port | 1 << 8 | tracker << 16 | gen << 22)
  
@@ -24,7 +24,7 @@
          self.clear_pending = Cases.clear_sparse
          return record
  
-@@ -300,6 +301,10 @@
+@@ -302,6 +303,10 @@
              self.barrier()
          return self.control(EXTRA, 0xFFFF, X_CASE)
  
@@ -35,7 +35,7 @@
      def flits(self, snoops, count):
          return self.control(EXTRA, 0, X_FLITS, int(snoops) | count << 8)
  
-@@ -978,6 +983,7 @@
+@@ -986,6 +991,7 @@
      traffic.probe()
      c.cfg_rd(REG_STALE_ACKS)
      reset_credit_timing(c)
@@ -43,7 +43,7 @@
      print("reset outcomes", traffic.stats)
      return c
  
-@@ -1009,6 +1015,24 @@
+@@ -1017,6 +1023,24 @@
      c.end_case()
  
  
@@ -68,7 +68,7 @@
  # ------------------------------------------------------------------
  # Correctable and uncorrectable errors
  # ------------------------------------------------------------------
-@@ -2696,6 +2720,185 @@
+@@ -3102,6 +3126,185 @@
      c.end_case()
  
  
@@ -254,7 +254,7 @@
  def sparse_cases():
      c = Cases("sparse", 12)
      standard_settings(c)
-@@ -2715,6 +2918,7 @@
+@@ -3121,6 +3324,7 @@
          write_ctrl(c, b, 0x00)
      victim_cases(c, "_cleared")
      error_counts(c)
@@ -269,10 +269,10 @@
    localparam int X_POKE  = 6;
    localparam int X_SKIP  = 7;
 +  localparam int X_FIRST = 8;
+   // Codes 2 to 8 belong to the sparse-victim revision's checks.
+   localparam int X_DELAY = 9;
  
-   localparam int F_PORT       = 4;
-   localparam int F_SERIALIZE  = 5;
-@@ -98,6 +99,9 @@
+@@ -100,6 +101,9 @@
    localparam int RESET_IDLE    = 3;
    localparam int RESET_TAIL    = 4;
    localparam int CREDIT_START  = 8;
@@ -282,7 +282,7 @@
    localparam int REQ_DEPTH     = 8;
    localparam int ACK_DEPTH     = 4;
    localparam int LATENCY_LIMIT = 12;
-@@ -290,6 +294,10 @@
+@@ -292,6 +296,10 @@
    int    first_ack_credit;
    int    reset_assert_cycle;
    int    reset_phase;
@@ -293,7 +293,7 @@
    bit    sent_since_reset;
  
    // sequencer
-@@ -483,10 +491,11 @@
+@@ -485,10 +493,11 @@
    // ==================================================================
  
    // From the third edge after rst_n falls until four cycles after it rises
@@ -307,7 +307,7 @@
    endfunction
  
    task automatic check_idle();
-@@ -526,7 +535,7 @@
+@@ -528,7 +537,7 @@
      link_snp1_credit = 1'($urandom_range(1, 0));
  
      // last cycle sampled inside the reset
@@ -316,7 +316,7 @@
        ring_rsp0_credit = 1'b1;
        ring_rsp1_credit = 1'b1;
        link_snp0_credit = 1'b1;
-@@ -566,10 +575,25 @@
+@@ -568,10 +577,25 @@
        #(period_ns * real'($urandom_range(40, 10)) / 100.0);
        rst_n = 1'b0;
        reset_assert_cycle = cycle;
@@ -342,7 +342,7 @@
        reset_count++;
        reset_request = 1'b0;
      end
-@@ -580,14 +604,15 @@
+@@ -582,14 +606,15 @@
    // ==================================================================
  
    // The implementation constraints give paths from scan_en and test_mode
@@ -360,7 +360,7 @@
        fail($sformatf("scan_en %b and test_mode %b in a mission run", scan_en, test_mode));
  
    // ==================================================================
-@@ -1195,9 +1220,9 @@
+@@ -1197,9 +1222,9 @@
        req_credits[port]++;
        if (first_req_credit < 0) begin
          first_req_credit = cycle;
@@ -372,7 +372,7 @@
          if (cycle - reset_end_cycle > 300)
            fail($sformatf("first request credit %0d cycles after reset", cycle - reset_end_cycle));
        end
-@@ -1207,9 +1232,9 @@
+@@ -1209,9 +1234,9 @@
        ack_credits[port]++;
        if (first_ack_credit < 0) begin
          first_ack_credit = cycle;
@@ -384,7 +384,7 @@
        end
        if (ack_credits[port] > ACK_DEPTH)
          fail($sformatf("ack port %0d holds %0d credits, above its depth", port, ack_credits[port]));
-@@ -1314,6 +1339,7 @@
+@@ -1316,6 +1341,7 @@
              return;
            if (reset_phase == 0) begin
              reset_length = int'(records[pointer][F_AGENT +: 6]) + 2;
@@ -392,7 +392,7 @@
              reset_request = 1'b1;
              reset_phase = 1;
              return;
-@@ -1428,6 +1454,15 @@
+@@ -1430,6 +1456,15 @@
          mix_old = 0;
          mix_new = 0;
        end
@@ -408,7 +408,7 @@
        X_SKIP:
          if (!bank_monitor_bound) begin
            $display("cycle %0d: records %0d to %0d need the bank monitor and are left out", cycle,
-@@ -1627,6 +1662,10 @@
+@@ -1656,6 +1691,10 @@
      scan_in = '0;
      reset_request = 1'b0;
      reset_length = 0;
@@ -419,7 +419,7 @@
      reset_end_cycle = 0;
      reset_count = 0;
      last_blocking = -1;
-@@ -1697,7 +1736,7 @@
+@@ -1726,7 +1765,7 @@
        send_acks();
        take_credits();
        return_credits();

@@ -45,6 +45,8 @@ EXTRA        = 15
 
 X_CASE  = 0
 X_FLITS = 1
+# Codes 2 to 8 belong to the sparse-victim revision's checks.
+X_DELAY = 9
 
 # ---- bench settings -----------------------------------------------
 
@@ -255,6 +257,12 @@ class Cases:
 
     def flits(self, snoops, count):
         return self.control(EXTRA, 0, X_FLITS, int(snoops) | count << 8)
+
+    def delay(self, first, last, cycles, port=None):
+        """Every request from first to last, on port if one is named, answered within cycles."""
+        selected = 0 if port is None else 1 | port << 1
+        payload = self.records.index(last) | cycles << 16 | selected << 32
+        return self.control(EXTRA, self.records.index(first), X_DELAY, payload)
 
     def rate(self, first, count, figure, minimum=0):
         return self.control(RATE, self.records.index(first), figure, count | minimum << 16)
@@ -1392,6 +1400,9 @@ def contention_cases():
     mc2(c)
     mc3(c)
     mc4(c)
+    port_one_beside_config(c)
+    port_one_beside_stalled_bank(c)
+    neighbour_depths(c)
     error_counts(c)
     return c
 
@@ -1539,6 +1550,148 @@ def mc4(c):
     c.end_case()
 
 
+# ---- port 1 beside a waiting port 0 --------------------------------
+
+# The uncontended latency limit, counted as the testbench counts it.
+LATENCY_LIMIT = 12
+
+
+def port_one_beside_config(c):
+    """Port 1's lookups flow while port 0 holds configuration packets."""
+    c.case("port_one_beside_config")
+    c.barrier()
+    sharer, upgrader, written = 24, 44, 9
+    target = region(1, 170, 0x4D00)
+    c.lookup(RD_S, sharer, target, 0)
+
+    # One sharer acks 250 cycles late, so the tracker, and the population
+    # write that waits for it, stay open without a release record. A
+    # release record would come after the port-1 lookups, which an
+    # ingress that holds port 1 would keep from being sent.
+    c.setting(LATE_AGENT, agent_of(sharer >> 2, 3) + 1)
+    c.setting(LATE_DELAY, 250)
+    upgrade = c.lookup(RD_X, upgrader, target, 1, blocking=False)
+    c.wait_snoop(upgrade)
+
+    # the write waits for the tracker, four reads fill the configuration
+    # queue and eight wait in port 0's buffer
+    write = c.cfg_wr(written, 4, blocking=False)
+    reads = [c.cfg_rd(bank_reg(i % BANKS, WAY_EN), blocking=False) for i in range(12)]
+
+    # misses to free ways on port 1, one every second cycle
+    lookups = []
+    for i in range(40):
+        r = region(c.random.randrange(BANKS), 171 + i, 0x4D10 + i)
+        lookups.append(c.lookup(RD_S, (5 * i + 2) % 64, r, i % 4, port=1, blocking=False))
+        c.wait(2)
+    c.wait(20)
+    c.delay(lookups[0], lookups[-1], LATENCY_LIMIT)
+    c.quiet(write)
+    c.quiet(reads[0])
+    c.wait_rsp(write)
+    c.barrier()
+    c.setting(LATE_AGENT, 0)
+    c.end_case()
+
+
+def port_one_beside_stalled_bank(c):
+    """Port 1's lookups flow while port 0 waits for a bank with no tracker in stock."""
+    c.case("port_one_beside_stalled_bank")
+    c.barrier()
+    bank = 2
+    others = [b for b in range(BANKS) if b != bank]
+    group = 3
+    shared = [region(bank, 100 + i, 0x4E00 + i) for i in range(26)]
+    for i, r in enumerate(shared):
+        c.lookup(RD_S, agent_of(group, i % 4), r, 0, port=i % 2, blocking=False)
+    c.barrier()
+
+    # The upgrades take every tracker that the other banks' stocks leave,
+    # and one sharer acks 300 cycles late, so the bank's stock stays empty
+    # and its lookups wait at B0 that long.
+    c.setting(LATE_AGENT, agent_of(group, 3) + 1)
+    c.setting(LATE_DELAY, 300)
+    for i, r in enumerate(shared):
+        c.lookup(RD_X, 40 + i % 8, r, 1, port=i % 2, blocking=False)
+    c.wait(100)
+    c.check_active(TRACKERS_EXPECTED - STOCK * len(others))
+
+    # Lookups of the bank on port 0 fill its queue and then wait in the
+    # port buffer, with 15 enough for that and few enough to leave port 0
+    # a credit. Port 1 sends lookups of the other banks in turn, one a
+    # cycle, and each of them writes a fill. The ring stop returns each
+    # response credit at once, so no bank or response port holds them, and
+    # every lookup keeps to the uncontended limit.
+    c.setting(RSP_DELAY, 1)
+    waiting = []
+    flowing = []
+    for i in range(15):
+        waiting.append(c.lookup(RD_S, 48 + i % 8, region(bank, 140 + i, 0x4E40 + i), 2,
+                                port=0, blocking=False))
+        r = region(others[i % 3], 140 + i, 0x4E60 + i)
+        flowing.append(c.lookup(RD_S, 16 + i % 16, r, i % 4, port=1, blocking=False))
+    for i in range(40):
+        r = region(others[i % 3], 160 + i, 0x4E80 + i)
+        flowing.append(c.lookup(RD_S, 16 + i % 16, r, i % 4, port=1, blocking=False))
+
+    # two lookups of the waiting bank in one cycle, issued port 0 first
+    pair = region(bank, 210, 0x4EC0)
+    c.lookup(RD_X, 5, pair, 0, port=0, blocking=False)
+    c.lookup(RD_S, 50, pair, 1, port=1, blocking=False)
+    c.wait(20)
+    c.quiet(waiting[0])
+    c.barrier()
+    c.delay(flowing[0], flowing[-1], LATENCY_LIMIT, port=1)
+    c.setting(RSP_DELAY, 2)
+    c.setting(LATE_AGENT, 0)
+    c.end_case()
+
+
+# ---- neighbour buffer depths ----------------------------------------
+
+def neighbour_depths(c):
+    """Ring-stop and link-layer buffers of 32 to 255 entries."""
+    c.case("neighbour_depths")
+    c.barrier()
+    c.setting(CREDIT_AT, 8)
+    extra = 24
+
+    # Each depth comes back once after a reset and no credit follows, so
+    # each response port sends exactly its depth. The rest are answered
+    # once the credits come back.
+    for depth in (32, 64, 255):
+        c.setting(RSP_DEPTH, depth)
+        c.setting(RSP_HOLD, 1)
+        c.reset(after=8, length=3)
+        for i in range(2 * depth + extra):
+            r = region(i % BANKS, i // BANKS, 0x8000 + i)
+            c.lookup(RD_S, (7 * i) % 64, r, i % 4, port=i % 2, blocking=False)
+        c.wait(50)
+        c.flits(False, depth)
+        c.setting(RSP_HOLD, 0)
+        c.barrier()
+    c.setting(RSP_DEPTH, 4)
+
+    # the same for the snoop ports, with upgrades of shared lines
+    for depth in (32, 64, 255):
+        c.setting(SNP_DEPTH, depth)
+        c.setting(SNP_HOLD, 1)
+        c.reset(after=8, length=3)
+        shared = [region(i % BANKS, i // BANKS, 0x8400 + i) for i in range(2 * depth + extra)]
+        for i, r in enumerate(shared):
+            c.lookup(RD_S, agent_of(6, i % 4), r, 0, port=i % 2, blocking=False)
+        c.barrier()
+        for i, r in enumerate(shared):
+            c.lookup(RD_X, agent_of(11 + i % 4, 1), r, 1, port=i % 2, blocking=False)
+        c.wait(200)
+        c.flits(True, depth)
+        c.setting(SNP_HOLD, 0)
+        c.barrier()
+    c.setting(SNP_DEPTH, 4)
+    c.setting(CREDIT_AT, 0)
+    c.end_case()
+
+
 # ------------------------------------------------------------------
 # Full trackers and 256-ack trackers
 # ------------------------------------------------------------------
@@ -1620,6 +1773,10 @@ def trackers_cases():
     busy_table_round(c, 1, [s for s in range(192, 256) if s != 200])
     for bank in range(BANKS):
         reservation_sweep(c, bank)
+    stamp_over_reservation(c)
+    stamp_over_recall_reservation(c)
+    recall_beside_busy_way(c)
+    reserved_ways(c)
     error_counts(c)
     return c
 
@@ -1631,9 +1788,14 @@ def reservation_sweep(c, bank):
     regions = [region(bank, s, 0x5600 + 32 * bank + i) for i, s in enumerate(sets[:count])]
     owners = [(7 * i + bank) % 64 for i in range(count)]
     readers = [(owner + 4 * (1 + i % 13)) % 64 for i, owner in enumerate(owners)]
+
+    # The regions take way 7, whose number has every bit set, so that a
+    # probe's BUSY result names its entry only if B4 reads each way bit.
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0x80)
     for i, r in enumerate(regions):
         c.lookup(RD_X, owners[i], r, i % 4, port=i % 2, blocking=False)
     c.barrier()
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0xFF)
     extra = [region(bank, s, 0x5680 + 32 * bank + k) for k, s in enumerate(sets[count:])]
 
     # completions that land in a backlog of same-set lookups
@@ -1873,6 +2035,250 @@ def busy_table_round(c, number, set_range):
     for i, r in enumerate(regions):
         c.lookup(RD_S, agent(i, 56), r, 3, port=i % 2, blocking=False)
     c.barrier()
+
+
+def stamp_over_reservation(c):
+    """A reservation's tracker is stamped again as a lookup of its set enters B4."""
+    c.case("stamp_over_reservation")
+    c.barrier()
+
+    # After a reset every stock holds trackers 0 to 11 and the pool grants
+    # the lowest free number, so the tracker T of the first transaction in
+    # the bank is the lowest free one once it completes.
+    c.reset(after=8, length=3)
+    bank, other = 1, 3
+    first = region(bank, 30, 0x5D00)
+    second = region(bank, 31, 0x5D01)
+    newcomer = region(bank, 31, 0x5D02)
+    primers = [region(bank, 32 + k, 0x5D03 + k) for k in range(STOCK)]
+    blocker = region(other, 30, 0x5D08)
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0x01)
+    for r in [first, second] + primers + [blocker]:
+        c.lookup(RD_S, 8, r, 0)
+
+    # the queue head waits on a tracker whose acks are held
+    hold = c.lookup(RD_X, 40, blocker, 1, hold=True)
+    c.wait_snoop(hold)
+    head = c.lookup(RD_S, 41, blocker, 2, blocking=False)
+    c.wait(30)
+
+    # T completes in way 0 of the first set with a waiter queued, so its
+    # entry stays reserved
+    upgrade = c.lookup(RD_X, 20, first, 1, hold=True)
+    c.wait_snoop(upgrade)
+    waiter = c.lookup(RD_S, 24, first, 2, blocking=False)
+    c.wait(30)
+    c.release(upgrade)
+    c.wait_rsp(upgrade)
+
+    # Each snooping lookup takes the first number in stock, and the first
+    # one's refill is T, so after STOCK of them T comes first.
+    for k, r in enumerate(primers):
+        c.lookup(RD_X, 28 + k, r, 1)
+
+    # T is stamped for way 0 of the second set at the edge at which a
+    # lookup of the first set, busy on T's reservation at B3, enters B4
+    restamp = c.lookup(RD_X, 44, second, 1, hold=True, blocking=False)
+    late = c.lookup(RD_S, 48, first, 3, port=1, blocking=False)
+    c.wait_snoop(restamp)
+    c.wait(30)
+    c.quiet(late)
+    c.release(restamp)
+    c.wait_rsp(restamp)
+
+    # The late lookup waits on T's earlier generation, so the second
+    # set's completion reserves nothing. With the queue head still held, a
+    # hit on its way 0 is granted and a miss recalls it.
+    hit = c.lookup(RD_S, 44, second, 2, blocking=False)
+    c.wait(30)
+    c.delay(hit, hit, LATENCY_LIMIT)
+    recall = c.lookup(RD_S, 52, newcomer, 0, blocking=False)
+    c.wait(80)
+    c.delay(recall, recall, 60)
+    for record in (head, waiter, late):
+        c.quiet(record)
+    c.release(hold)
+    c.barrier()
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0xFF)
+    c.end_case()
+
+
+def stamp_over_recall_reservation(c):
+    """The same with a reserved recall, which a later miss of its set waits on."""
+    c.case("stamp_over_recall_reservation")
+    c.barrier()
+    c.reset(after=8, length=3)
+    bank, other = 2, 3
+    first = region(bank, 50, 0x5E10)
+    newcomer = region(bank, 50, 0x5E11)
+    waiting = region(bank, 50, 0x5E12)
+    missing = region(bank, 50, 0x5E13)
+    second = region(bank, 51, 0x5E14)
+    primers = [region(bank, 52 + k, 0x5E15 + k) for k in range(STOCK)]
+    blocker = region(other, 50, 0x5E18)
+    trapped = region(0, 50, 0x5E19)
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0x01)
+    c.lookup(RD_X, 4, first, 0)
+    for r in [second, blocker, trapped] + primers:
+        c.lookup(RD_S, 8, r, 0)
+
+    # A BUSY result that names no entry waits on tracker 0 at generation
+    # 0, which the first snooping lookup of bank 0 after the reset takes.
+    # It is held to the end, so such a waiter is never replayed before.
+    trap = c.lookup(RD_X, 60, trapped, 1, hold=True)
+    c.wait_snoop(trap)
+
+    # the queue head waits on a tracker whose acks are held
+    hold = c.lookup(RD_X, 40, blocker, 1, hold=True)
+    c.wait_snoop(hold)
+    head = c.lookup(RD_S, 41, blocker, 2, blocking=False)
+    c.wait(30)
+
+    # T recalls way 0 of the first set and completes with a miss waiting
+    recall = c.lookup(RD_S, 20, newcomer, 1, hold=True)
+    c.wait_snoop(recall)
+    waiter = c.lookup(RD_S, 24, waiting, 2, blocking=False)
+    c.wait(30)
+    c.release(recall)
+    c.wait_rsp(recall)
+    for k, r in enumerate(primers):
+        c.lookup(RD_X, 28 + k, r, 1)
+
+    # T is stamped for the second set as another miss of the first set,
+    # waiting at B3 on T's reserved recall, enters B4
+    restamp = c.lookup(RD_X, 44, second, 1, hold=True, blocking=False)
+    late = c.lookup(RD_S, 48, missing, 3, port=1, blocking=False)
+    c.wait_snoop(restamp)
+    c.wait(30)
+    c.release(restamp)
+    c.wait_rsp(restamp)
+
+    # The late miss waits on T's earlier generation, so it is answered
+    # once the queue head moves, with the trap still held.
+    c.release(hold)
+    c.wait(250)
+    c.delay(late, late, 1000)
+    c.quiet(trap)
+    c.release(trap)
+    c.barrier()
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0xFF)
+    c.end_case()
+
+
+def recall_beside_busy_way(c):
+    """A miss waits on its set's recall while tracker 12 holds the set's other way."""
+    c.case("recall_beside_busy_way")
+    c.barrier()
+    c.reset(after=8, length=3)
+    bank, other = 1, 3
+    kept = region(bank, 40, 0x5E20)
+    upgraded = region(bank, 40, 0x5E21)
+    newcomer = region(bank, 40, 0x5E22)
+    waiting = region(bank, 40, 0x5E23)
+    later = region(bank, 40, 0x5E24)
+    primers = [region(bank, 41 + k, 0x5E25 + k) for k in range(STOCK)]
+    blocker = region(other, 40, 0x5E28)
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0x03)
+    c.lookup(RD_X, 4, kept, 0)
+    for r in [upgraded, blocker] + primers:
+        c.lookup(RD_S, 8, r, 0)
+
+    # Tracker 12 is the first refill after a reset, and the bank's third
+    # snooping lookup brings it to the head of the stock.
+    for k, r in enumerate(primers):
+        c.lookup(RD_X, 28 + k, r, 1)
+    upgrade = c.lookup(RD_X, 20, upgraded, 1, hold=True)
+    c.wait_snoop(upgrade)
+    recall = c.lookup(RD_S, 24, newcomer, 2, hold=True)
+    c.wait_snoop(recall)
+
+    # a miss waits on the recall behind a held queue head
+    hold = c.lookup(RD_X, 40, blocker, 1, hold=True)
+    c.wait_snoop(hold)
+    head = c.lookup(RD_S, 41, blocker, 2, blocking=False)
+    c.wait(30)
+    waiter = c.lookup(RD_S, 44, waiting, 0, blocking=False)
+    c.wait(30)
+
+    # the recall's completion keeps its entry for that miss, so a later
+    # miss of the set waits too
+    c.release(recall)
+    c.wait_rsp(recall)
+    last = c.lookup(RD_S, 48, later, 1, blocking=False)
+    c.wait(40)
+    for record in (head, waiter, last):
+        c.quiet(record)
+    c.release(upgrade)
+    c.release(hold)
+    c.barrier()
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0xFF)
+    c.end_case()
+
+
+def stamp_order(bank, count):
+    """Trackers that a bank's snooping lookups take after a reset while all are held."""
+    stock = [bank + BANKS * k for k in range(STOCK)]
+    refills = iter(range(STOCK * BANKS, TRACKERS_EXPECTED))
+    order = []
+    for _ in range(count):
+        order.append(stock.pop(0))
+        stock.append(next(refills))
+    return order
+
+
+def reserved_ways(c):
+    """Each reserved entry of a bank's trackers sits in the way that its tracker's low bits name."""
+    c.case("reserved_ways")
+    c.barrier()
+    c.reset(after=8, length=3)
+    bank, other = 2, 3
+    count = TRACKERS_EXPECTED - STOCK * BANKS
+    trackers = stamp_order(bank, count)
+    regions = [region(bank, 60 + i, 0x5E30 + i) for i in range(count)]
+    blocker = region(other, 60, 0x5E50)
+    c.lookup(RD_S, 8, blocker, 0)
+
+    # way enables steer each fill, so that the entries name every way
+    for way in range(WAYS):
+        c.cfg_wr(bank_reg(bank, WAY_EN), 1 << way)
+        for i, r in enumerate(regions):
+            if trackers[i] % WAYS == way:
+                c.lookup(RD_X, (3 * i + 1) % 64, r, 0, blocking=False)
+        c.barrier()
+    c.cfg_wr(bank_reg(bank, WAY_EN), 0xFF)
+
+    # one snoop at a time, so that they take the trackers in stock order
+    held = []
+    for i, r in enumerate(regions):
+        held.append(c.lookup(RD_S, (3 * i + 33) % 64, r, 1, hold=True))
+        c.wait_snoop(held[-1])
+
+    # a probe of each busy way waits behind a held queue head
+    hold = c.lookup(RD_X, 40, blocker, 1, hold=True)
+    c.wait_snoop(hold)
+    head = c.lookup(RD_S, 41, blocker, 2, blocking=False)
+    c.wait(30)
+    probes = [c.lookup(RD_S, (3 * i + 17) % 64, r, 2, port=i % 2, blocking=False)
+              for i, r in enumerate(regions)]
+    c.wait(40)
+
+    # each completion keeps its entry for the probe, so newer lookups wait
+    for record in held:
+        c.release(record)
+        c.wait_rsp(record)
+    newer = [c.lookup(RD_S, (3 * i + 49) % 64, r, 3, port=i % 2, blocking=False)
+             for i, r in enumerate(regions)]
+    c.wait(40)
+    for record in [head] + probes + newer:
+        c.quiet(record)
+    c.release(hold)
+    c.barrier()
+
+    # the queue head's replay released the blocker's reservation
+    check = c.lookup(RD_S, 52, blocker, 3, blocking=False)
+    c.wait(20)
+    c.delay(check, check, LATENCY_LIMIT)
+    c.end_case()
 
 
 # ------------------------------------------------------------------

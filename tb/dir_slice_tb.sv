@@ -32,6 +32,8 @@ module dir_slice_tb;
 
   localparam int X_CASE  = 0;
   localparam int X_FLITS = 1;
+  // Codes 2 to 8 belong to the sparse-victim revision's checks.
+  localparam int X_DELAY = 9;
 
   localparam int F_PORT       = 4;
   localparam int F_SERIALIZE  = 5;
@@ -1336,6 +1338,33 @@ module dir_slice_tb;
             fail($sformatf("%s port %0d sent %0d flits on its reset credits, expected %0d",
                            payload[0] ? "snoop" : "response", p, count, payload[15:8]));
         end
+      end
+      X_DELAY: begin
+        int last;
+        int limit;
+        int late;
+        int worst;
+        int latency;
+        last = int'(payload[15:0]);
+        limit = int'(payload[31:16]);
+        count = 0;
+        late = 0;
+        worst = 0;
+        for (int i = arg; i <= last; i++) begin
+          if (kind_of(i) != K_REQ || (payload[32] && records[i][F_PORT] != payload[33]))
+            continue;
+          count++;
+          latency = (r_state[i] == 2 ? r_rsp_cycle[i] : cycle) - (r_issue[i] + 1);
+          if (r_state[i] != 2 || latency > limit)
+            late++;
+          if (latency > worst)
+            worst = latency;
+        end
+        $display("cycle %0d: %0d of %0d requests from txn %0d to %0d answered within %0d cycles, the slowest after %0d",
+                 cycle, count - late, count, arg, last, limit, worst);
+        if (count == 0 || late != 0)
+          fail($sformatf("%0d of %0d requests from txn %0d to %0d not answered within %0d cycles",
+                         late, count, arg, last, limit));
       end
       default:
         fail($sformatf("unknown check %0d", which));
