@@ -305,6 +305,7 @@ ci:
 	signoff run signoff/dir_bank.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench
+	$(MAKE) flat-timing-case
 	$(MAKE) bank-gp
 	python3 scripts/check_floorplan.py dir_bank $(BANK_OUT)/3_3_place_gp.odb flow/dir_bank/config.mk
 	signoff run signoff/dir_bank.toml --early $(BANK_OUT)/3_3_place_gp.odb

@@ -158,7 +158,8 @@ needs the Debian package `rumur`.
 
 The test command is `bash .ci/run`, which runs `make ci`: the lock, design,
 testbench, coverage and mutant checks of both levels, the sparse-victim
-revision's testbench on its patched copy, the bank through
+revision's testbench on its patched copy, the flat timing check on its
+small case (passing and failing), the bank through
 placement with the floorplan and placement checks, the bank's abstract, the
 slice's synthesis, and the early sign-off of both levels. It takes about
 half an hour on 8 threads. The main targets are listed below.
