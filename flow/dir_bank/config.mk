@@ -163,3 +163,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_route_layers.tcl
 # setup is repaired with 15 ps of margin and hold with the 10 ps above.
 export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN  = 10
+
+# The incremental global route of each ECO round keeps the global route's
+# layer capacity (bank_grt_adjust.tcl says why).
+export ECO_ROUTE_LAYERS_TCL = $(FLOW_SCRIPTS)/bank_grt_adjust.tcl

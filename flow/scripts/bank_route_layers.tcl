@@ -16,3 +16,5 @@ set line [macro_row_line $block]
 
 odb::dbObstruction_create $block $layer [$die xMin] $line [$die xMax] [$die yMax]
 puts [format "%s obstructed for the bank's signals above %.2f um" $::env(TOP_SHARED_LAYER) [expr {$line / double($dbu)}]]
+
+source $::env(FLOW_SCRIPTS)/bank_grt_adjust.tcl
