@@ -552,7 +552,8 @@ in ``signoff/pending`` are listed below with their figures.
                          OpenSTA passes no clock edge through an ICG whose
                          SE pin is held at 1 by the mode's case analysis. It
                          also gives the banks' SRAMs a 5% derate instead of
-                         10%. The check is being corrected.
+                         10%. The corrected check has not yet been run on
+                         sign-off netlists.
    ``bank-utilization``  56.2% after routing against 52%, for hold buffers       60
                          (56.3% in the sparse-victim bank of run 47e). The
                          frozen netlist with its scan flops and clock tree

@@ -599,11 +599,65 @@ core.
      - 0
      - 0
      - ``signoff run`` on the finish (+13.90 ps, no slew miss): SIGNOFF PASS, setup +13.3 ps at SS (a port path from ``link_ack1_flit[13]``), hold +4.6 ps at FF, DRC, LVS, macros, IR 1.25%, port-register skew 26.4 ps and clock slew 26.9 ps; the sparse-victim slice on the same layout also SIGNOFF PASS (frozen with no change, levels on the ECO bank's PASS); flat timing meets setup (+5.3 ps) and hold (+4.6 ps) in both modes and fails on 21,546 endpoints unconstrained in shift mode (``slice_clock_trunk.rst`` section 15)
+   * - 62
+     - dir_bank
+     - placement
+     - +30.1
+     - 0
+     - --
+     - --
+     - --
+     - commit a295700's RTL (DR-61 to DR-63 mended), every level from synthesis on this machine's OpenROAD build, 8 threads: 29,091 cells, 52%; the floorplan first stopped on MPL-0041, place_macro truncating a pair's location 1 nm into its neighbour (``mended_rtl.rst`` section 1)
+   * - 62
+     - dir_bank
+     - global route at 0.25
+     - -24.3
+     - --
+     - -11.4
+     - 0
+     - --
+     - the stage's own repair; 1,854 hold buffers from the tree; 137 nets detoured more than 50 um around a congested gcell column, -475.3 ps (TNS -108 ns) before repair (``mended_rtl.rst`` section 2)
+   * - 62
+     - dir_bank
+     - detailed route and ECO round 1 (stopped)
+     - -167.6
+     - -69,455
+     - -17.2
+     - --
+     - 0
+     - 0 violations after 1 h 28 min on 8 threads, 380,532 um; the first ECO round read the routed wires at -167.6 ps over 1,692 endpoints through the detoured nets, and its route stopped on DRT-1231; stopped for the global route below
+   * - 62
+     - dir_bank
+     - global route at 0.10
+     - +1.1
+     - 0
+     - +10.0
+     - 0
+     - --
+     - the same tree, layer adjustment 0.10 (``bank_grt_adjust.tcl``): 45 nets detoured more than 50 um, -73.5 ps before repair, 53 setup endpoints repaired, 217 hold buffers, 34,195 cells, 55% (``mended_rtl.rst`` section 2)
+   * - 62
+     - dir_slice
+     - placement
+     - +2.4
+     - 0
+     - --
+     - --
+     - --
+     - against the placed bank's abstract, 6 threads: 56,146 cells, 63%, ideal clocks
+   * - 62
+     - dir_bank
+     - detailed route (stopped)
+     - --
+     - --
+     - --
+     - --
+     - 20
+     - the global route at 0.10, 12 threads: 14,259 violations to 20 in five iterations (1 h 15 min), then two iterations on one thread at 20 (M2 and M4 shorts, end-of-line and spacing); stopped with its ECO stage, finish, views and sign-off not run (``mended_rtl.rst`` section 3)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
 9 to 45 that of commit 9042cbd, and runs 46, 48 and 49 that of commit 20c84c3 (review
-finding DR-39). From run 10 on, hold is judged on the
+finding DR-39), and run 62 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.
@@ -628,3 +682,5 @@ The records below explain the runs that decided something.
 - ``bank_clock_balance.rst``, ``slice_clock_trunk.rst`` and
   ``slice_ir.rst``: the trials behind the balanced bank tree, the slice's
   drawn clock trunk and the slice's grid, and runs 49 and 50.
+- ``mended_rtl.rst``: run 62, both levels again on the mended RTL, the
+  bank's macro placement and its global route's layer capacity.

@@ -10,32 +10,37 @@ south, counts the acks and answers the ring stop. It is built as a top,
 
 ![dir_slice, run 61: the flow's final report picture of the routed slice, resized](runs/dir_slice_run61.png)
 
-The targets of the specification, and what sign-off measured on run 61
-(run 60's build with the slice's third ECO round, commit 3cc460f; each
-`signoff run` step and own check of `make signoff` was run on its own on
-that build rather than in one `make signoff`, and the bank's sign-off is
-run 60's on the same bank build; figures in `runs/signoff.csv`), are
-listed below. Timing is at the slow corner
+Matara-DIR is **not signed off**. It is signed off when one `make signoff`
+run gives SIGNOFF PASS at every level and the project's own checks pass.
+No such run has been made, and the items of the Status section stand open.
+
+The RTL of this commit mends three faults found after release 1.0 (review
+findings DR-61 to DR-63) and has not yet been laid out through sign-off.
+The figures below are those of release 1.0 (banks of run 60, slices of run
+61, commit 3cc460f), whose RTL still has those faults. Each `signoff run`
+step and own check was run on its own on that build, not in one
+`make signoff` (figures in `runs/signoff.csv`). Coverage and mutants are
+of this commit's RTL and testbench. Timing is at the slow corner
 (SS, 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV
 and 33 ps (setup) or 8 ps (hold) uncertainty. Figures that touch the SRAMs
 rest on their typical-only views and are estimates. Runs are numbered as
 in `runs/table.rst`.
 
-| Target | Limit | Base revision (run 61) | Sparse-victim revision (run 61) |
+| Target | Limit | Base revision (release 1.0) | Sparse-victim revision (release 1.0) |
 |---|---|---|---|
-| Bank sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS**: setup +9.6 ps, hold +5.0 ps, IR drop 0.52%, clock slew 27.8 ps, power 50.5 mW | **SIGNOFF PASS**: setup +9.5 ps, hold +4.9 ps, 274 cells added and none moved (at most 400) |
-| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS**: setup +13.3 ps at SS, hold +4.6 ps at FF, no slew miss, DRC, LVS, macros and routing clean, IR drop 1.25% | **SIGNOFF PASS**: the same layout; frozen 6 of 6 with no change, no cell added at the top, levels read the ECO bank's PASS |
+| Bank sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS** (run 60): setup +9.6 ps, hold +5.0 ps, IR drop 0.52%, clock slew 27.8 ps, power 50.5 mW | **SIGNOFF PASS** (run 60): setup +9.5 ps, hold +4.9 ps, 274 cells added and none moved (at most 400) |
+| Slice sign-off, every check, mode and corner | SIGNOFF PASS | **SIGNOFF PASS** (run 61): setup +13.3 ps at SS, hold +4.6 ps at FF, no slew miss, DRC, LVS, macros and routing clean, IR drop 1.25% | **SIGNOFF PASS** (run 61): the same layout; frozen 6 of 6 with no change, no cell added at the top, levels read the ECO bank's PASS |
 | Uncontended latency | at most 12 cycles | 11 cycles | 11 cycles |
 | Sustained rate, evenly spread | at least 2000 lookups per 1000 cycles | 2000 | 2000 |
-| Rate with random bank choice | reported | 1909 | 1909 |
+| Rate with random bank choice | reported | 1909 (1914 on this commit's RTL) | 1909 |
 | Slice clock: port-register skew | at most 55.6 ps | 26.4 ps at SS (run 61; 20.0 ps at TT and 17.3 ps at FF in run 60); clock slew 26.9 ps | the same |
 | IR drop, each level and their sum | 1.5% a level, 3% in all | bank 0.52%, top 1.25% (VDD), sum 1.76% | the same |
 | Bank utilization | 52% | 56.2% routed (**not met**: hold buffers; the frozen netlist, scan and tree alone take 53.8%) | the same |
 | Slice outline, channels | 5:1, 141,600 um2, channels at most 12 um | 841.54 x 168.21 um, 5.00:1, 141,555 um2; channels 10 um | the same |
 | SLVT share | at most 25% | bank 0.9%, top 1.2% | -- |
-| Flat timing, both modes, SS and FF | no negative slack | setup +5.3 ps at SS, hold +4.6 ps at FF, both modes met; the check **fails** on 21,546 endpoints that it finds unconstrained in shift mode, not yet classified (`signoff/pending`) | setup +7.8 ps, hold +4.6 ps; the same 21,546 unconstrained endpoints |
-| Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | bank 100% and 100%, slice 100% and 100% |
-| Mutants caught | 85% and 70% | bank 93.3% and 95%, slice 90% and 100% | bank 100% and 95%, slice 96.7% and 100% |
+| Flat timing, both modes, SS and FF | no negative slack | **not measured** with the corrected check; the check of run 61 read setup +5.3 ps at SS and hold +4.6 ps at FF but left the registers behind clock gates untimed in shift mode and derated the banks' SRAMs by 5% | **not measured**; run 61's check read setup +7.8 ps, hold +4.6 ps |
+| Line and branch coverage | at least 90% | bank 100% and 100%, slice 100% and 99.8% | bank 100% and 100%, slice 100% and 100% (run 61) |
+| Mutants caught | 85% and 70% | bank 93.3% and 95%, slice 93.3% and 100% | bank 100% and 95%, slice 96.7% and 100% (run 61) |
 | Scan shift through every chain | no lost or inverted bit | bank 4 chains of 1,433 flops; slice 20 chains, 35,567 flops | bank 1,433 to 1,434 flops; slice 20 chains |
 | Four-state, timing exceptions | no unknown control output; a proof or assertion each | none in 1,994 cycles; four of four proved on both levels | -- |
 | Placed cells | 4 x 26,000 + about 48,000 (section 11.3) | 4 x 25,267 + 48,812 (taps aside, runs 9 and 33); 47,820 synthesized at the top | 24,476 synthesized in the bank |
@@ -48,52 +53,53 @@ changes nothing.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`, whose flow sources are those of
-commit 3cc460f (run 61): both levels give SIGNOFF PASS in both
-revisions (the banks in run 60, the slices in run 61 on the same bank
-build). It was not reached in one `make signoff` invocation: each
-`signoff run` step and own check was run on its own, as the stages
-finished. Three items stay open in `signoff/pending` without failing
-sign-off: the bank's routed utilization (56.2% against 52%), the planned
-cell counts that the locked limits misstate, and the project's flat
-timing check, which meets setup and hold in both modes but counts
-21,546 endpoints unconstrained in shift mode that are not yet
-classified.
+The open items are listed below with their best figures and causes. Each
+stands in `signoff/pending` except the layout of this commit's RTL, which
+no sign-off run has read yet.
 
-The bank's routed utilization is 56% against 52%, for
-its hold buffers, and stays open (`signoff/pending`); a balanced bank tree
+| Item | Best figure | Cause |
+|---|---|---|
+| Layout of this commit's RTL | run 62: the bank placed at 52% and globally routed at setup +1.1 ps and hold +10.0 ps (55%); its detailed route stood at 20 violations after seven iterations when it was stopped; the slice placed at 63% with setup +2.4 ps (ideal clocks); no finish, views or sign-off (`runs/mended_rtl.rst`) | three RTL faults of release 1.0 mended (DR-61 to DR-63), so every level is laid out again |
+| Flat timing (`flat-timing`) | not yet run with the corrected check; run 61's check read setup +5.3 ps at SS and hold +4.6 ps at FF in both modes and failed on 21,546 endpoints unconstrained in shift mode | that check held `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so the gated registers were untimed in shift mode, and it gave the banks' SRAMs a 5% derate; both are corrected (`make flat-timing-case`) |
+| Bank utilization (`bank-utilization`) | 56.2% routed against 52% (run 60) | hold buffers; the frozen netlist with its scan flops and tree alone takes 53.8% of the frozen outline |
+| Planned cells (`planned-cells`) | the size check passes at both levels | the locked cell settings (36,000 top, 52,000 bank) are not the planned sizes of the specification's section 11.3 |
+
+Release 1.0 is the commit tagged `v1.0`, with the flow sources of commit
+3cc460f. Each of its `signoff run` steps gave SIGNOFF PASS at both levels
+in both revisions, but they were run one at a time, its flat timing check
+was the faulty one above, and its RTL has three faults: the response and
+snoop credit counters wrap at 32 credits, so a ring stop or link layer
+with a buffer of 32 or 64 entries gets no response or snoop at all; port 1
+of the ingress takes nothing while port 0's head waits; and a `BUSY`
+result can name a tracker stamped again between B3 and B4, which leaves a
+way reserved in the wrong set for a while (wrong victims and extra `BUSY`
+results, no data lost). A chip that integrates release 1.0 must keep the
+ring stop's and the link layer's buffers facing the slice at 31 entries or
+fewer. The RTL of this commit mends all three (commit a295700), and the
+bench's `contention` and `trackers` runs hold a case for each that fails
+on release 1.0.
+
+The bank's routed utilization has stayed at 56% against 52% for
+its hold buffers; a balanced bank tree
 (`make bank-balanced`, run 50) routed with 875 hold buffers against 5,307,
 but even so the frozen netlist with its scan flops and tree comes to
 53.8% before any hold repair, so 52% is not reachable in the frozen
 outline.
 
-Run 60 built both levels again from an empty build folder, with the
-trunk's M6 and M7 drawn at three times the minimum width and the slice's
-own repairs inside its ECO rounds; its slice failed sign-off on setup
-(-44.8 ps, one path through a buffer that the second ECO round had
-inserted unparasitic) and 8 slew misses. Run 61 added a third ECO round
-that makes no net (`flow/scripts/slice_eco_size.tcl`,
-`runs/slice_clock_trunk.rst` section 15): on the second round's
-extracted wires, where it read sign-off's figures exactly, threshold
-swaps, three resized drivers and one repeater moved into a channel's gap
-took setup to +11.8 ps. Its small route stopped on DRT-1231 at
-untouched scan pins, so every net was routed again, and a last pass on
-that route's own extraction swapped one driver to SLVT for the three
-slew pins that it left. The finish read +13.90 ps and sign-off +13.3 ps.
-
 The sparse-victim revision (section 17 of the specification) is made by
 patches in `eco/` that `make eco-source` applies to a copy, so that the
 base still builds from the frozen sources. The bank's revision
-(`make bank-sparse`, `flow/scripts/sparse_eco.tcl`) adds 274 cells and
-moves none, proves the changed register inputs against the patched RTL
-before routing, and is signed off (`runs/bank_sparse_eco.rst`). The
+(`make bank-sparse`, `flow/scripts/sparse_eco.tcl`) adds cells and
+moves none (274 in release 1.0), and proves the changed register inputs
+against the patched RTL before routing (`runs/bank_sparse_eco.rst`). The
 slice's revision keeps the base slice's layout with the ECO bank's views
 and GDS; its frozen check now starts from the base's final DEF.
 
-The RTL is frozen at commit 9042cbd, with one change since: registers
+The RTL is frozen at commit 9042cbd, with two changes since: registers
 that synthesis had merged across the banks are kept apart (the north
 spine's broadcast fields and the top's reset registers, review finding
-DR-39, commits f09f83b and 20c84c3). The top's planned size is derived by
+DR-39, commits f09f83b and 20c84c3), and the three faults above are
+mended (DR-61 to DR-63, commit a295700). The top's planned size is derived by
 unit in the specification (section 11.3), and `TRACKERS` stays at 32
 (section 14.3). The exceptions inside the one clock are listed with their
 grounds in the specification (reset, clocking and modes);
@@ -118,11 +124,17 @@ sign-off IR check loads a hardened bank at the middle of each supply pin,
 which the top's strap positions follow; the slice's own abstract leaves
 its 1.08 um core margin unobstructed, so the integration notes ask the
 chip to keep out of the whole outline; the protocol models do not explore
-the sparse victim choice; two mutants survive the ECO revision's bench
+the sparse victim choice, and keep one request outstanding an agent, so
+they do not explore agent rule 1's use of `txn`; two mutants survive the ECO revision's bench
 (sign-off's draw), both of which by a reading of the RTL never reach a
-port; three survive the base slice's draw (a conflict-queue address bit,
-a busy-table comparison in bank 3, and the test-mode reset bypass), and
-no case for them has been added, since the base testbench is frozen; the balanced bank tree has not been through
+port; two survive the base slice's draw (a conflict-queue address bit
+and the test-mode reset bypass) and two the bank's (a busy-table
+comparison, and bit 0 of B4's wait way stuck at 1, which changes only the
+way field of a `BUSY` result, a field that the top never reads); the
+OpenROAD build of this machine differs from the one that laid out release
+1.0 (its place_macro truncates locations and counts a shared edge as an
+overlap), so the committed flow no longer rebuilds release 1.0's
+databases exactly; the balanced bank tree has not been through
 its ECO stage; that the committed scripts reproduce run 47's bank is
 shown by run 60's figures, not by a comparison of the GDS, since run
 47's was lost with its machine; the
