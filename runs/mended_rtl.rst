@@ -72,19 +72,34 @@ clock tree, and 149 at 0.10, with 900,324 um and 870,583 um of wire. Its
 spines are congested in their own right, and its adjustment is left as
 it is until a global route of its clock tree has been judged.
 
-3. Not run
+3. Bank detailed route and ECO stage
+====================================
+
+The detailed route of the new global route, on 12 threads, came down from
+14,259 violations to 20 in five iterations, held 20 for two iterations
+that ran on one thread, and reached 0 after nine (1 h 41 min, 363,925 um
+of wire against 380,532 um at 0.25). The ECO stage's first round read
+the routed wires as below, against -167.6 ps and 64 slew misses on the
+route at 0.25::
+
+    ECO round 1 before, routed parasitics: setup -41.3 ps, hold -1.9 ps, 29 slew and 0 capacitance misses
+    ECO round 1 after repairs, new nets unrouted: setup 15.5 ps, hold 10.0 ps, 7 slew and 0 capacitance misses
+    ECO round 1: 590 nets to route again
+
+Its detailed route of those nets stopped on a pin that no repair had
+touched, as the first round on the route at 0.25 had done at another::
+
+    [ERROR DRT-1231] Pin u_wq.g_way\[1\].g_entry\[0\].word_q\[39\]$_DFF_P_/SE does not have access point
+
+The stage then began its fallback, every net routed again from its
+guides, and was stopped there, since that route takes about as long as
+the first. The bank's ECO stage, finish and views have not been run to
+their end on this RTL.
+
+4. Not run
 ==========
 
-The detailed route of the bank's new global route, on 12 threads, came
-down from 14,259 violations to 20 in five iterations (1 h 15 min), and
-the next two iterations, each about 10 minutes on one thread, left the
-same 20 (shorts, end-of-line and spacing on M2 and M4)::
-
-    [INFO DRT-0199]   Number of violations = 20.
-    [INFO DRT-0267] cpu time = 00:08:33, elapsed time = 00:08:32, memory = 13959.06 (MB), peak = 17419.30 (MB)
-
-It was stopped there. The bank's ECO stage, finish and views, the
-sparse-victim bank, the slice from its clock tree on, both sign-off runs
-of each level and the project's own checks on the layout (flat timing
-among them) have not been run on this RTL. The slice's placement (63%,
-setup +2.4 ps with ideal clocks) waits for the routed bank's views.
+The sparse-victim bank, the slice from its clock tree on, both sign-off
+runs of each level and the project's own checks on the layout (flat
+timing among them) have not been run on this RTL. The slice's placement
+(63%, setup +2.4 ps with ideal clocks) waits for the routed bank's views.

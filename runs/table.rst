@@ -646,13 +646,22 @@ core.
      - against the placed bank's abstract, 6 threads: 56,146 cells, 63%, ideal clocks
    * - 62
      - dir_bank
-     - detailed route (stopped)
+     - detailed route
+     - -41.3
+     - --
+     - -1.9
+     - --
+     - 0
+     - the global route at 0.10, 12 threads: 0 violations after nine iterations (two of them on one thread at 20), 1 h 41 min, 363,925 um; slack as the ECO stage's first round read the routed wires, with 29 slew misses (``mended_rtl.rst`` section 3)
+   * - 62
+     - dir_bank
+     - ECO stage, round 1 (stopped)
+     - +15.5
+     - --
+     - +10.0
      - --
      - --
-     - --
-     - --
-     - 20
-     - the global route at 0.10, 12 threads: 14,259 violations to 20 in five iterations (1 h 15 min), then two iterations on one thread at 20 (M2 and M4 shorts, end-of-line and spacing); stopped with its ECO stage, finish, views and sign-off not run (``mended_rtl.rst`` section 3)
+     - figures after the round's repairs with the new nets unrouted: 590 nets to route again; the route stopped on DRT-1231 at an untouched scan enable, and the fallback that routes every net again was stopped at its start (``mended_rtl.rst`` section 3)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs

@@ -59,7 +59,7 @@ no sign-off run has read yet.
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Layout of this commit's RTL | run 62: the bank placed at 52% and globally routed at setup +1.1 ps and hold +10.0 ps (55%); its detailed route stood at 20 violations after seven iterations when it was stopped; the slice placed at 63% with setup +2.4 ps (ideal clocks); no finish, views or sign-off (`runs/mended_rtl.rst`) | three RTL faults of release 1.0 mended (DR-61 to DR-63), so every level is laid out again |
+| Layout of this commit's RTL | run 62: the bank placed at 52% and globally routed at setup +1.1 ps and hold +10.0 ps (55%); its detailed route reached 0 violations, and its ECO stage's first round read -41.3 ps on the routed wires and stopped on DRT-1231 at an untouched scan enable; the slice placed at 63% with setup +2.4 ps (ideal clocks); no finish, views or sign-off (`runs/mended_rtl.rst`) | three RTL faults of release 1.0 mended (DR-61 to DR-63), so every level is laid out again |
 | Flat timing (`flat-timing`) | not yet run with the corrected check; run 61's check read setup +5.3 ps at SS and hold +4.6 ps at FF in both modes and failed on 21,546 endpoints unconstrained in shift mode | that check held `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so the gated registers were untimed in shift mode, and it gave the banks' SRAMs a 5% derate; both are corrected (`make flat-timing-case`) |
 | Bank utilization (`bank-utilization`) | 56.2% routed against 52% (run 60) | hold buffers; the frozen netlist with its scan flops and tree alone takes 53.8% of the frozen outline |
 | Planned cells (`planned-cells`) | the size check passes at both levels | the locked cell settings (36,000 top, 52,000 bank) are not the planned sizes of the specification's section 11.3 |
@@ -111,7 +111,8 @@ Known weaknesses, besides the misses above: the slice's ECO rounds stop
 on DRT-1231 at scan pins that no repair touched (a scan enable in run 58,
 a scan input in run 60, three different scan pins in three tries of run
 61's third round, whose route of 7 nets met 1,572 violations over the
-whole slice in its first pass), and the fallback then routes every net
+whole slice in its first pass), and so did the bank's first round on both
+of run 62's routes (a data input and a scan enable), and the fallback then routes every net
 again, so the final wires are a route that no round has timed, only
 the finish and sign-off; the cause of those first-pass violations in a
 route of a few nets is not known; each ECO round's detailed route goes
