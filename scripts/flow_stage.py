@@ -37,10 +37,14 @@ ECO_ROUTE = ROOT / "flow" / "scripts" / "eco_route.tcl"
 ROUTED_COPY = ("5_route.odb", "5_route_drt.odb")
 
 # A round whose detailed route stops on a pin without an access point
-# (DRT-1231) runs once more with every net routed again from its guides
-# (eco_reroute_all.tcl says why).
+# (DRT-1231) runs again with the nets on the pins that the failed tries
+# named routed anew as well (ECO_RETRIES times at most, the pins
+# gathered in ECO_NO_ACCESS_LIST), and a last try routes every net
+# again from its guides (eco_reroute_all.tcl says why).
 ECO_REROUTE = ROOT / "flow" / "scripts" / "eco_reroute_all.tcl"
 NO_ACCESS = "DRT-1231"
+ECO_RETRIES = 2
+ECO_NO_ACCESS_LIST = "5_4_eco_no_access_round{round}.txt"
 
 # The second round repairs the first one's result on its own extracted
 # wires (eco_route.tcl says why).
@@ -310,6 +314,31 @@ def slice_eco_retry(command, log, results):
     sys.exit(f"flow_stage: dir_slice eco still stops on {NO_ACCESS} after {SLICE_ECO_RETRIES + 1} tries")
 
 
+def eco_retry(command, run, log, results):
+    """An ECO round's detailed route stopped on a pin without an access
+    point: run the round again with the nets on the named pins routed
+    anew, then, as the last try, with every net routed anew."""
+    round_number = next(a.split("=", 1)[1] for a in run if a.startswith("ECO_ROUND="))
+    listing = ECO_NO_ACCESS_LIST.format(round=round_number)
+    pins = []
+    for attempt in range(1, ECO_RETRIES + 2):
+        text = log.read_text(errors="replace") if log.is_file() else ""
+        found = NO_ACCESS_PIN.findall(text)
+        if NO_ACCESS not in text or not found:
+            sys.exit(f"flow_stage: ECO round {round_number} failed in {log.name}")
+        shutil.copy2(log, log.with_name(f"{log.stem}_{NO_ACCESS}_{attempt}.log"))
+        pins += [pin for pin in found if pin not in pins]
+        (results / listing).write_text("\n".join(pins) + "\n")
+        last = attempt == ECO_RETRIES + 1
+        again = command + [f"ECO_NO_ACCESS_LIST={listing}"] + (["ECO_REROUTE_ALL=1"] if last else [])
+        print(f"flow_stage: ECO round {round_number} stopped on {NO_ACCESS} at {', '.join(found)};"
+              f" again (try {attempt}) with the nets on {len(pins)} pins routed anew"
+              + (" and every other net as well" if last else ""), flush=True)
+        if subprocess.run(again, cwd=os.environ["FLOW_HOME"]).returncode == 0:
+            return
+    sys.exit(f"flow_stage: ECO round {round_number} still stops on {NO_ACCESS} after {ECO_RETRIES + 1} tries")
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("level", choices=["dir_bank", "dir_slice"])
@@ -474,11 +503,7 @@ def main():
                 or "ECO_REROUTE_ALL=1" in command
                 or not log or not log.is_file() or NO_ACCESS not in log.read_text(errors="replace")):
             sys.exit(f"flow_stage: {args.level} {args.stage} ({args.variant}) failed: {' '.join(run)}")
-        shutil.copy2(log, log.with_name(f"{stem}_{NO_ACCESS}.log"))
-        command = command + ["ECO_REROUTE_ALL=1"]
-        print(f"flow_stage: the round stopped on {NO_ACCESS}; again with every net routed anew:",
-              " ".join(command), flush=True)
-        subprocess.run(command, cwd=os.environ["FLOW_HOME"], check=True)
+        eco_retry(command, run, log, results)
         step_stamp(number).write_text(digest + "\n")
     if not (results / result).exists():
         sys.exit(f"flow_stage: {args.level} {args.stage} left no {result}")

@@ -131,11 +131,44 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# A round run again after its detailed route stopped on a pin without
+# an access point (DRT-1231) also routes anew the nets on the pins that
+# the failed tries named (ECO_NO_ACCESS_LIST, one pin a line, written
+# by scripts/flow_stage.py).
+set again {}
+if {[env_var_exists_and_non_empty ECO_NO_ACCESS_LIST]} {
+  set fh [open $::env(RESULTS_DIR)/$::env(ECO_NO_ACCESS_LIST)]
+  set pins [split [string trim [read $fh]] "\n"]
+  close $fh
+  if {[llength $pins] == 0} {
+    error "eco_route: $::env(ECO_NO_ACCESS_LIST) names no pin."
+  }
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance $inst_name for the pin $pin without access"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: the pin $pin without access is on no net"
+    }
+    set net_name [[$iterm getNet] getName]
+    dict set again $net_name 1
+    puts "ECO round $round again: $net_name on $pin is routed anew"
+  }
+}
+
 set changed 0
 set altered 0
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+  if {![dict exists $again $name] && [dict exists $signatures $name]
+      && [dict get $signatures $name] eq [net_signature $net]} {
     if {[dict get $lengths $name] != [wire_length $net]} {
       incr altered
     }
