@@ -20,5 +20,12 @@ set ::route_layer_above [[$tech findRoutingLayer [expr {$level + 1}]] getName]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::route_layer_above
 set_routing_layers -clock  $::env(SLICE_CLOCK_LAYER_MIN)-$::route_layer_above
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+#
+# The layers keep 0.10 of their capacity back, as the bank's do
+# (bank_grt_adjust.tcl), in place of the platform's 0.25. A global route
+# of the placed slice of run 62 (no clock tree) at 0.25 detoured 219
+# nets by more than 50 um over their pins' half-perimeter, the worst by
+# 180 um, for 900,324 um of wire; at 0.10, 149 nets, the worst by 116 um,
+# for 870,583 um, with no overflow either way (11% of the capacity used).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 set_global_routing_layer_adjustment $::route_layer_above 1.0
