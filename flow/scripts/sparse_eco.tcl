@@ -134,6 +134,43 @@ proc named_net {name} {
   return $net
 }
 
+# A net that synthesis named can lose its name in the physical repairs:
+# this OpenROAD build's repairs kept the names of two of the eight
+# u_select.live nets of run 62. Such a net is found from the register
+# that captures it with no logic between (b3_live_q <= live): the net at
+# its D pin, traced back through buffers to the gate that drives it.
+# The check of the base rule below reads its value, so a wrong net
+# fails the stage there.
+proc captured_net {name register} {
+  set net [[ord::get_db_block] findNet [db_name $name]]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set net [register_net $register D]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      break
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      error "sparse_eco: the buffer [[$driver getInst] getName] before $register has no input net."
+    }
+    set net $input
+  }
+  puts "SPARSE $name: not in the base database; [$net getName], captured by $register, stands for it"
+  return $net
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -263,7 +300,7 @@ for {set e 0} {$e < 32} {incr e} {
 set any_preferred 0
 for {set w 0} {$w < $ways} {incr w} {
   set enabled($w) [register_value "u_cfg.way_en\[$w\]"]
-  set live($w) [net_value [named_net "u_select.live\[$w\]"]]
+  set live($w) [net_value [captured_net "u_select.live\[$w\]" "u_select.b3_live\[$w\]"]]
   set nru($w) [net_value [named_net "u_select.entry\[[expr {$entry_width * $w + $nru_bit}]\]"]]
   set form(busy,$w)      $busy_way($w)
   set form(free,$w)      [expr {$enabled($w) & ~$busy_way($w) & $sim_mask}]
@@ -378,12 +415,12 @@ for {set w 0} {$w < $ways} {incr w} {
   set term [expr {$inverted ? "~tap_$w" : "tap_$w"}]
   switch $kind {
     busy {
-      port live_$w [named_net "u_select.live\[$w\]"]
+      port live_$w [captured_net "u_select.live\[$w\]" "u_select.b3_live\[$w\]"]
       port enabled_n_$w [register_net "u_cfg.way_en\[$w\]" QN]
       lappend factors live_$w ~enabled_n_$w "~($term)"
     }
     free {
-      port live_$w [named_net "u_select.live\[$w\]"]
+      port live_$w [captured_net "u_select.live\[$w\]" "u_select.b3_live\[$w\]"]
       lappend factors live_$w "($term)"
     }
     candidate -
