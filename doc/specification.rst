@@ -1263,8 +1263,10 @@ The RTL is frozen at commit 9042cbd, the revision that every run from run 14
 on was built from. From the freeze on, an RTL change needs a reason from a
 report, a review finding or a failing test, and is listed with that reason
 in the design review table. Coverage has run in continuous integration since
-the freeze. The slice outline that the floorplan gives at 52% bank
-utilization is listed below, for the limits' die area goal.
+the freeze. The slice outline that the floorplan gave at 52% bank
+utilization is listed below, for the limits' die area goal; the bank's
+core is held at that outline's 200.18 x 93.96 um since the RTL changes
+below.
 
 .. table:: Slice outline at the freeze, and after review finding DR-38
 
@@ -1281,7 +1283,13 @@ One RTL change has been made since the freeze: the north spine keeps each
 bank's register of the grant and configuration fields, and the top keeps
 each bank's reset register and each spine's reset stage, which synthesis
 had merged into one for all four banks (review finding DR-39, from the
-flat timing and the clocks check of run 45). The bank's RTL is unchanged.
+flat timing and the clocks check of run 45). A second mends three faults
+found at the slice's ports after release 1.0 (review findings DR-61 to
+DR-63): the response and snoop credit counters hold 255 credits, port 1
+of the ingress is taken on its own room tests, and the bank's B4 reads a
+copy of the busy-table fields that a stamp at the B3/B4 edge replaced.
+That change adds about 4% to the bank's synthesized cells, which the
+frozen outline takes at an estimated 52.5%.
 
 The outline changed after the freeze, with no RTL change: the top's
 global route did not converge with 20 um and 30 um spines (review finding

@@ -68,9 +68,10 @@ setup +1.05 ps and hold +10.0 ps at 55% utilization.
 The slice's placement shows the same behaviour at its own 0.25
 (``route_layers.tcl``): 219 nets ran more than 50 um over their
 half-perimeter in a global route of its placed database, before its
-clock tree, and 149 at 0.10, with 900,324 um and 870,583 um of wire. Its
-spines are congested in their own right, and its adjustment is left as
-it is until a global route of its clock tree has been judged.
+clock tree, and 149 at 0.10, with 900,324 um and 870,583 um of wire, the
+worst detour 180 um and 116 um, with no overflow either way. The slice
+takes 0.10 too (``route_layers.tcl``, commit 870872f); section 5 gives
+its global route.
 
 3. Bank detailed route and ECO stage
 ====================================
@@ -91,15 +92,100 @@ touched, as the first round on the route at 0.25 had done at another::
 
     [ERROR DRT-1231] Pin u_wq.g_way\[1\].g_entry\[0\].word_q\[39\]$_DFF_P_/SE does not have access point
 
-The stage then began its fallback, every net routed again from its
-guides, and was stopped there, since that route takes about as long as
-the first. The bank's ECO stage, finish and views have not been run to
-their end on this RTL.
+The ECO stage now runs such a round again with the nets on the pins
+that the failed tries named routed anew as well, twice at most, before
+the last try routes every net again (commit 4ce587a). The round's
+repairs are the same each time at a fixed thread count. On 12 threads:
 
-4. Not run
+- try 1, with the scan enable's net routed anew: 1,826 violations after
+  the first pass, 770 after the second, then DRT-1231 at
+  ``u_request.g_entry\[5\].entry_q\[45\]$_DFF_P_/D`` in the third;
+- try 2, with both pins' nets: 1,842, 770, 762, 41, 27 and 27, the last
+  two passes on one thread, then 0 violations after the seventh pass
+  (1 h 43 min).
+
+The first pass of a route of 592 nets thus meets violations over the
+whole bank. In a trial on three threads, the wires of the 2,085 further
+nets whose M1 or M2 guides cross a new or resized cell were taken away
+as well: the first pass then stood at 5,152 violations at 60% against
+1,171, and pin access still covered only the 3,905 pins of the changed
+cells, so the trial was stopped and not kept. The cause of those
+violations is not known.
+
+The second round read the first round's extracted wires at setup
++16.3 ps and hold +7.8 ps with no slew miss, added hold buffers on 14
+nets, and its route went from 282 violations after the first pass to 0
+after the fifth. The finish read setup +16.25 ps.
+
+4. Bank sign-off and the frozen outline
+=======================================
+
+``make signoff-dir_bank`` on that finish (4 threads, 26 min) gave
+SIGNOFF FAIL with 27 checks passed, among them slack (setup +7.8 ps,
+hold +6.6 ps), DRC, LVS, IR, power (50.5 mW), gate-level simulation,
+equivalence and mutants. Two failed::
+
+    fail die_area_um2: 19621 (at most 19450)
+    fail synth_cells: 25186, recorded as 24177 (within 484)
+
+The mended RTL synthesizes to 4% more cells than release 1.0's (the B4
+copy of the busy entries above all), and ``bank_outline.tcl`` sized the
+core from them at 52%: 200.83 x 94.50 um against the frozen 200.18 x
+93.96 um, and the slice placed around that bank came to 844.13 x
+168.75 um, 142,446 um2 against at most 141,600. The outline is frozen
+with the RTL, so the bank now takes release 1.0's core from
+``outline.mk`` (commit 0ba288c) and prints the sized one beside it; its
+estimated placed utilization is 52.5%. A frozen size that is not a
+whole number of sites and rows stops the floorplan (FLW-902, seen on a
+width of 200.2 um). The synthesized cell count is a recorded figure,
+which a sign-off run with ``--record`` on the new layout brings up to
+date.
+
+Every level is therefore laid out once more from the bank's floorplan
+(run 63). The databases of run 62 past placement were used as above and
+are not kept.
+
+5. Sparse-victim bank and slice on run 62
+=========================================
+
+The sparse-victim ECO on run 62's bank stopped before it changed
+anything::
+
+    Error: sparse_eco.tcl, 273 sparse_eco: net u_select.live[0] is not in the base database.
+
+This build's physical repairs kept the names of only two of the eight
+``u_select.live`` nets (ways 2 and 7). ``sparse_eco.tcl`` now takes a
+net that has lost its name from the register that captures it with no
+logic between (``b3_live_q <= live``), traced back through buffers, and
+its check of the base rule then explained every victim register's D pin
+(commit 5f1258a); it added 132 cells and moved none. Its route was
+stopped for run 63.
+
+The slice's tree, on the views of run 62's bank, needed 904 hold buffers
+and read setup +0.19 ps and hold +10.0 ps. Its global route with the
+layer adjustment of 0.10 (commit 870872f) had no overflow, 11.8% of the
+capacity used and 911,604 um of wire; its repair found 655 slew misses,
+and setup went from -132.0 ps (TNS -127 ns, the worst at
+``u_response_gen.ring_rsp1_flit[42]``) to -13.0 ps over two endpoints
+(``u_ack_counter.ack0_live_q[1]``), with hold at +10.0 ps after 195 hold
+buffers. That slice stood in the outline that the frozen limits reject,
+so its detailed route was not started.
+
+6. Not run
 ==========
 
-The sparse-victim bank, the slice from its clock tree on, both sign-off
-runs of each level and the project's own checks on the layout (flat
-timing among them) have not been run on this RTL. The slice's placement
-(63%, setup +2.4 ps with ideal clocks) waits for the routed bank's views.
+Run 63's bank, in the frozen outline on 12 threads, stopped in its
+global placement::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+Its routability passes had inflated the cells by 18.6% (target density
+0.62 against the 0.45 set); overflow then fell from 0.95 to 0.65 over 50
+iterations while the wire length grew by 20%, with the fenced busy table
+and port bands at 0.24 to 0.13. The placement of run 62, in the outline
+sized at 52%, had passed the same step. The cause is not yet found, and
+no setting was changed for it. The bank's placement, tree, routes, ECO
+stage and views, the
+sparse-victim bank, the slice from synthesis on, both sign-off runs of
+each level and the project's own checks on the layout (flat timing among
+them) have not been run on this RTL.

@@ -662,11 +662,47 @@ core.
      - --
      - --
      - figures after the round's repairs with the new nets unrouted: 590 nets to route again; the route stopped on DRT-1231 at an untouched scan enable, and the fallback that routes every net again was stopped at its start (``mended_rtl.rst`` section 3)
+   * - 62
+     - dir_bank
+     - ECO stage and finish
+     - +16.3
+     - 0
+     - +7.8
+     - --
+     - 0
+     - commit 4ce587a, 12 threads: round 1 run again after DRT-1231 with the named pins' nets routed anew, twice; the second try reached 0 violations after seven passes (1 h 43 min); figures as round 2 read round 1's extracted wires, no slew miss; round 2 added hold buffers on 14 nets (0 violations after five passes); the finish read +16.25 ps (``mended_rtl.rst`` section 3)
+   * - 62
+     - dir_bank
+     - sign-off
+     - +7.8
+     - 0
+     - +6.6
+     - --
+     - 0
+     - ``make signoff-dir_bank``: SIGNOFF FAIL, 27 checks passed (DRC, LVS, IR, power 50.5 mW among them); goals failed on the die, 19,621 um2 against at most 19,450 (the outline sized from the mended RTL's 4% more cells), and record on the synthesized cells (25,186 against 24,177 recorded) (``mended_rtl.rst`` section 4)
+   * - 62
+     - dir_slice
+     - global route
+     - -13.0
+     - -26
+     - +10.0
+     - 0
+     - --
+     - on run 62's bank views, 10 threads, layer adjustment 0.10 (commit 870872f): 904 hold buffers from the tree (+0.19 ps after it), 911,604 um of wire, 655 slew misses repaired, -132.0 ps (TNS -127 ns) before the setup repair, 195 hold buffers; in the outline of 844.13 x 168.75 um that the frozen limit rejects, so not routed (``mended_rtl.rst`` section 5)
+   * - 63
+     - dir_bank
+     - global placement (stopped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the frozen core of 200.18 x 93.96 um (commit 0ba288c), 12 threads: GPL-0307, divergence in the routability passes after 18.6% inflation; cause not yet found (``mended_rtl.rst`` section 6)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
 9 to 45 that of commit 9042cbd, and runs 46, 48 and 49 that of commit 20c84c3 (review
-finding DR-39), and run 62 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
+finding DR-39), and runs 62 and 63 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.

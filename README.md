@@ -59,7 +59,7 @@ no sign-off run has read yet.
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Layout of this commit's RTL | run 62: the bank placed at 52% and globally routed at setup +1.1 ps and hold +10.0 ps (55%); its detailed route reached 0 violations, and its ECO stage's first round read -41.3 ps on the routed wires and stopped on DRT-1231 at an untouched scan enable; the slice placed at 63% with setup +2.4 ps (ideal clocks); no finish, views or sign-off (`runs/mended_rtl.rst`) | three RTL faults of release 1.0 mended (DR-61 to DR-63), so every level is laid out again |
+| Layout of this commit's RTL | run 62: the bank routed through its ECO stage and finish (setup +16.25 ps) and gave SIGNOFF FAIL with 27 checks passed (setup +7.8 ps, hold +6.6 ps, DRC, LVS, IR) and two failed: its die of 19,621 um2 against at most 19,450 and its synthesized cell count against the recorded one; the slice's global route read -13.0 ps in an outline of 142,446 um2 against at most 141,600. Run 63 keeps the frozen bank outline and stopped in the bank's global placement on GPL-0307 (`runs/mended_rtl.rst`) | the mended RTL has 4% more cells, which had sized both outlines beyond the frozen ones; the bank now takes the frozen core at an estimated 52.5%, and that placement diverged in its routability passes, cause not yet found |
 | Flat timing (`flat-timing`) | not yet run with the corrected check; run 61's check read setup +5.3 ps at SS and hold +4.6 ps at FF in both modes and failed on 21,546 endpoints unconstrained in shift mode | that check held `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so the gated registers were untimed in shift mode, and it gave the banks' SRAMs a 5% derate; both are corrected (`make flat-timing-case`) |
 | Bank utilization (`bank-utilization`) | 56.2% routed against 52% (run 60) | hold buffers; the frozen netlist with its scan flops and tree alone takes 53.8% of the frozen outline |
 | Planned cells (`planned-cells`) | the size check passes at both levels | the locked cell settings (36,000 top, 52,000 bank) are not the planned sizes of the specification's section 11.3 |
@@ -112,9 +112,11 @@ on DRT-1231 at scan pins that no repair touched (a scan enable in run 58,
 a scan input in run 60, three different scan pins in three tries of run
 61's third round, whose route of 7 nets met 1,572 violations over the
 whole slice in its first pass), and so did the bank's first round on both
-of run 62's routes (a data input and a scan enable), and the fallback then routes every net
-again, so the final wires are a route that no round has timed, only
-the finish and sign-off; the cause of those first-pass violations in a
+of run 62's routes (a data input and a scan enable). A round is now run
+again with the named pins' nets routed anew, twice at most; on run 62's
+bank the second such try routed clean in 1 h 43 min. Where the tries
+fail, the last one routes every net again, so the final wires are a
+route that no round has timed, only the finish and sign-off; the cause of those first-pass violations in a
 route of a few nets is not known; each ECO round's detailed route goes
 over the whole die although it routes few nets; a stage's digest includes its run targets
 with absolute script paths, so the build cache serves only a checkout at
@@ -204,8 +206,9 @@ changed are routed again. The second round repairs the first one's
 result, since the repairs time the nets that they create without
 parasitics. If a round's router stops on a pin without an access point
 (DRT-1231, seen on the slice's routed database of run 39 and the balanced
-bank of run 50), the round runs once more with every net routed again from
-its guides (`flow/scripts/eco_reroute_all.tcl`); the slice's first round
+bank of run 50), the round runs again with the nets on the named pins
+routed anew as well, twice at most, and then once more with every net
+routed again from its guides (`flow/scripts/eco_reroute_all.tcl`); the slice's first round
 always does so (run 43, 1 h 41 min on 12 threads). In each of the
 slice's rounds, before the stock repairs, `flow/scripts/slice_eco_repair.tcl`
 reads the SDC again on the routed wires, so that the ports' budgets count
