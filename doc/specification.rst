@@ -1264,9 +1264,7 @@ on was built from. From the freeze on, an RTL change needs a reason from a
 report, a review finding or a failing test, and is listed with that reason
 in the design review table. Coverage has run in continuous integration since
 the freeze. The slice outline that the floorplan gave at 52% bank
-utilization is listed below, for the limits' die area goal; the bank's
-core is held at that outline's 200.18 x 93.96 um since the RTL changes
-below.
+utilization is listed below, for the limits' die area goal.
 
 .. table:: Slice outline at the freeze, and after review finding DR-38
 
@@ -1288,8 +1286,10 @@ found at the slice's ports after release 1.0 (review findings DR-61 to
 DR-63): the response and snoop credit counters hold 255 credits, port 1
 of the ingress is taken on its own room tests, and the bank's B4 reads a
 copy of the busy-table fields that a stamp at the B3/B4 edge replaced.
-That change adds about 4% to the bank's synthesized cells, which the
-frozen outline takes at an estimated 52.5%.
+That change adds about 4% to the bank's synthesized cells, which size a
+bank of 202.99 x 96.66 um at 52%, beyond the frozen outline; in the
+frozen core (an estimated 52.5%) the bank's global placement has not
+yet converged.
 
 The outline changed after the freeze, with no RTL change: the top's
 global route did not converge with 20 um and 30 um spines (review finding

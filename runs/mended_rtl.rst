@@ -133,17 +133,17 @@ copy of the busy entries above all), and ``bank_outline.tcl`` sized the
 core from them at 52%: 200.83 x 94.50 um against the frozen 200.18 x
 93.96 um, and the slice placed around that bank came to 844.13 x
 168.75 um, 142,446 um2 against at most 141,600. The outline is frozen
-with the RTL, so the bank now takes release 1.0's core from
-``outline.mk`` (commit 0ba288c) and prints the sized one beside it; its
-estimated placed utilization is 52.5%. A frozen size that is not a
-whole number of sites and rows stops the floorplan (FLW-902, seen on a
-width of 200.2 um). The synthesized cell count is a recorded figure,
+with the RTL, so ``bank_outline.tcl`` can hold the core at release 1.0's
+(``BANK_CORE_WIDTH_UM`` and ``BANK_CORE_HEIGHT_UM``), printing the sized
+one beside it; the estimated placed utilization there is 52.5%. A frozen
+size that is not a whole number of sites and rows stops the floorplan
+(FLW-902, seen on a width of 200.2 um). Section 6 gives why the two
+figures are not yet set in ``outline.mk``. The synthesized cell count is a recorded figure,
 which a sign-off run with ``--record`` on the new layout brings up to
 date.
 
-Every level is therefore laid out once more from the bank's floorplan
-(run 63). The databases of run 62 past placement were used as above and
-are not kept.
+Every level is therefore to be laid out once more from the bank's
+floorplan (run 63).
 
 5. Sparse-victim bank and slice on run 62
 =========================================
@@ -183,9 +183,14 @@ Its routability passes had inflated the cells by 18.6% (target density
 0.62 against the 0.45 set); overflow then fell from 0.95 to 0.65 over 50
 iterations while the wire length grew by 20%, with the fenced busy table
 and port bands at 0.24 to 0.13. The placement of run 62, in the outline
-sized at 52%, had passed the same step. The cause is not yet found, and
-no setting was changed for it. The bank's placement, tree, routes, ECO
-stage and views, the
+sized at 52%, had passed the same step. The same step, as the message
+suggests, with the step bound (``MAX_PLACE_STEP_COEF``) at 1.03 in place
+of 1.05 diverged too; at 1.01 it was still going after 8,470 iterations,
+at an overflow of 0.2 and twice the wire length of a converged placement,
+and was stopped. The cause is not yet found, so ``outline.mk`` leaves the
+frozen core unset and the bank is still sized from the netlist, beyond
+the frozen outline, until it is. The bank's placement in the frozen
+outline, tree, routes, ECO stage and views, the
 sparse-victim bank, the slice from synthesis on, both sign-off runs of
 each level and the project's own checks on the layout (flat timing among
 them) have not been run on this RTL.

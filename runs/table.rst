@@ -697,7 +697,7 @@ core.
      - --
      - --
      - --
-     - the frozen core of 200.18 x 93.96 um (commit 0ba288c), 12 threads: GPL-0307, divergence in the routability passes after 18.6% inflation; cause not yet found (``mended_rtl.rst`` section 6)
+     - the frozen core of 200.18 x 93.96 um (commit 0ba288c), 12 threads: GPL-0307, divergence in the routability passes after 18.6% inflation; also at a step bound of 1.03, and at 1.01 overflow 0.2 at twice the wire length after 8,470 iterations (stopped); cause not yet found, so the frozen core is left unset (``mended_rtl.rst`` section 6)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs

@@ -68,17 +68,21 @@ if {$height < $::env(BANK_MACRO_ROWS) * $macro_height + 20.0} {
 
 # ---- frozen outline ------------------------------------------------
 
-# The outline sized above is printed beside the frozen one
-# (BANK_CORE_WIDTH_UM and BANK_CORE_HEIGHT_UM in outline.mk), which the
-# bank takes, with the placed utilization that the estimate above gives.
-puts [format "Bank outline: sized core %.2f x %.2f um" $width $height]
-set width  $::env(BANK_CORE_WIDTH_UM)
-set height $::env(BANK_CORE_HEIGHT_UM)
-if {abs($width / $site_w - round($width / $site_w)) > 1e-6 || abs($height / $row_h - round($height / $row_h)) > 1e-6} {
-  utl::error FLW 902 "The frozen bank core of $width x $height um is not a whole number of sites and rows."
+# Where BANK_CORE_WIDTH_UM and BANK_CORE_HEIGHT_UM are set (outline.mk
+# says why they are not yet), the bank takes that frozen core, and the
+# outline sized above is printed beside it with the placed utilization
+# that the estimate above gives.
+if {[info exists ::env(BANK_CORE_WIDTH_UM)] && [info exists ::env(BANK_CORE_HEIGHT_UM)]} {
+  puts [format "Bank outline: sized core %.2f x %.2f um" $width $height]
+  set width  $::env(BANK_CORE_WIDTH_UM)
+  set height $::env(BANK_CORE_HEIGHT_UM)
+  if {abs($width / $site_w - round($width / $site_w)) > 1e-6
+      || abs($height / $row_h - round($height / $row_h)) > 1e-6} {
+    utl::error FLW 902 "The frozen bank core of $width x $height um is not a whole number of sites and rows."
+  }
+  puts [format "Bank outline: frozen core %.3f x %.2f um, estimated placed utilization %.1f%%" \
+    $width $height [expr {100.0 * ($cell_area * $repair_growth + $macro_area) / ($width * $height)}]]
 }
-puts [format "Bank outline: frozen core %.3f x %.2f um, estimated placed utilization %.1f%%" \
-  $width $height [expr {100.0 * ($cell_area * $repair_growth + $macro_area) / ($width * $height)}]]
 
 # ---- die and core --------------------------------------------------
 
