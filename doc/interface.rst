@@ -384,7 +384,11 @@ an nru-only update, a scrub write-back, a completion or a clear), and then
 clears ``SINGLE`` and ``DOUBLE``. ``WAY`` keeps its value. Initialization
 writes are not corrupted. A read of ``BANK_CLEAR`` gets ``ERROR``. A clear of
 a busy way writes the invalid word and leaves the busy entry, and the
-transaction's completion later writes its final entry as usual.
+transaction's completion later writes its final entry as usual. A lookup of
+the cleared way's region that enters the slice before the clear's
+``CFG_ACK`` has left, or before a transaction in progress on that way has
+completed, may leave the region in two ways, and the outcome of that
+region's lookups is then not defined.
 
 .. table:: ERR_INJ bits
 

@@ -118,7 +118,9 @@ address is always known.
 Every lookup reads its set and decides its outcome from the entries, the
 bank's busy table and the way enables. Let ``a`` be the requesting agent,
 ``g = a[5:2]`` its group and ``l`` the line. A way hits when its entry is
-valid, is not poisoned and holds the lookup's tag. At most one way hits.
+valid, is not poisoned and holds the lookup's tag. At most one way hits,
+save after a ``BANK_CLEAR`` of a region in use (Matara-DIR Interface
+Specification, section 3).
 
 A hit way that is busy for the lookup (section 5.2) gives ``BUSY`` on the
 busy entry's tracker, and nothing else happens. Otherwise the outcome of a
