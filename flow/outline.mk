@@ -20,11 +20,8 @@ export CORE_MARGIN       = 1.08
 
 
 # The bank's frozen core, 200.178 x 93.96 um (die 202.34 x 96.12 um,
-# 18,808.7 um2), is the outline that the figures above gave release
-# 1.0's netlist at 52%. bank_outline.tcl holds the core there when
-# BANK_CORE_WIDTH_UM and BANK_CORE_HEIGHT_UM are set. They are not set
-# here yet: with the mended RTL's 4% more cells (review findings DR-61 to
-# DR-63), the bank's global placement in that core diverged (GPL-0307 at
-# the stock step bound of 1.05 and at 1.03; at 1.01 it reached an
-# overflow of 0.2 at twice the wire length), so the core is still sized
-# from the netlist, beyond the frozen outline.
+# 19,448.7 um2), is the outline that the figures above gave release 1.0's
+# netlist at 52%. bank_outline.tcl holds the bank there, and the slice's
+# outline follows from the bank's.
+export BANK_CORE_WIDTH_UM  = 200.178
+export BANK_CORE_HEIGHT_UM = 93.96

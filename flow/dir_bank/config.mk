@@ -104,6 +104,20 @@ export POST_RESIZE_TCL               = $(FLOW_SCRIPTS)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/supply_connect.tcl
 export PLACE_DENSITY                 = 0.45
 
+# The global placer starts its timing and routability passes when the
+# overflow averaged over its regions falls to a threshold, and the bank
+# has four: the core and the three fences (port bands and busy table),
+# which settle near 0.1 to 0.25 while the core's overflow is still high.
+# At the stock thresholds the passes started with the core at 0.97 and
+# 0.70, measured the congestion of cells not yet spread, and inflated
+# them by 18.6% until the placement diverged in the frozen core (run 63;
+# run 62's, in a larger core, took 61% and doubled the wire length).
+# The thresholds below are the stock ones carried to that average: the
+# passes start with the core near 0.67, 0.44 and 0.29 (run 64).
+export GLOBAL_PLACEMENT_ARGS = -routability_snapshot_overflow 0.3 \
+                               -routability_check_overflow 0.18 \
+                               -timing_driven_net_reweight_overflow {30 15}
+
 # Pins stand at least three M5 tracks apart, and a port register is kept
 # within the reach of its pin, under the 10 um of the specification.
 export BANK_PIN_TRACKS               = 3

@@ -69,9 +69,9 @@ if {$height < $::env(BANK_MACRO_ROWS) * $macro_height + 20.0} {
 # ---- frozen outline ------------------------------------------------
 
 # Where BANK_CORE_WIDTH_UM and BANK_CORE_HEIGHT_UM are set (outline.mk
-# says why they are not yet), the bank takes that frozen core, and the
-# outline sized above is printed beside it with the placed utilization
-# that the estimate above gives.
+# sets them), the bank takes that frozen core, and the outline sized
+# above is printed beside it with the placed utilization that the
+# estimate above gives.
 if {[info exists ::env(BANK_CORE_WIDTH_UM)] && [info exists ::env(BANK_CORE_HEIGHT_UM)]} {
   puts [format "Bank outline: sized core %.2f x %.2f um" $width $height]
   set width  $::env(BANK_CORE_WIDTH_UM)
