@@ -1288,10 +1288,10 @@ found at the slice's ports after release 1.0 (review findings DR-61 to
 DR-63): the response and snoop credit counters hold 255 credits, port 1
 of the ingress is taken on its own room tests, and the bank's B4 reads a
 copy of the busy-table fields that a stamp at the B3/B4 edge replaced.
-That change adds about 4% to the bank's synthesized cells, which size a
-bank of 202.99 x 96.66 um at 52%, beyond the frozen outline; in the
-frozen core (an estimated 52.5%) the bank's global placement has not
-yet converged.
+That change adds about 4% to the bank's synthesized cells, which would
+size a bank of 202.99 x 96.66 um at 52%; the bank is held in the frozen
+core of 200.178 x 93.96 um instead, an estimated 52.5% before the tree's
+hold buffers.
 
 The outline changed after the freeze, with no RTL change: the top's
 global route did not converge with 20 um and 30 um spines (review finding

@@ -171,8 +171,8 @@ and setup went from -132.0 ps (TNS -127 ns, the worst at
 buffers. That slice stood in the outline that the frozen limits reject,
 so its detailed route was not started.
 
-6. Not run
-==========
+6. Run 63: the bank's placement in the frozen core
+===================================================
 
 Run 63's bank, in the frozen outline on 12 threads, stopped in its
 global placement::
@@ -187,10 +187,73 @@ sized at 52%, had passed the same step. The same step, as the message
 suggests, with the step bound (``MAX_PLACE_STEP_COEF``) at 1.03 in place
 of 1.05 diverged too; at 1.01 it was still going after 8,470 iterations,
 at an overflow of 0.2 and twice the wire length of a converged placement,
-and was stopped. The cause is not yet found, so ``outline.mk`` leaves the
-frozen core unset and the bank is still sized from the netlist, beyond
-the frozen outline, until it is. The bank's placement in the frozen
-outline, tree, routes, ECO stage and views, the
-sparse-victim bank, the slice from synthesis on, both sign-off runs of
-each level and the project's own checks on the layout (flat timing among
-them) have not been run on this RTL.
+and was stopped.
+
+Cause. The placer has four regions in the bank: the core and the three
+fences (the north and south port bands and the busy table). Its timing
+passes, its routability snapshot and its routability checks are started
+when the overflow averaged over the regions falls to a threshold, and the
+fences, at 8% to 45% utilization, fall to 0.1 to 0.25 long before the
+core. Run 63's log shows each start with the core's own overflow far
+above its threshold::
+
+    [INFO GPL-0101]    Iter: 157, overflow: 0.635, keep resizer changes at: 1, HPWL: 128567232
+          150 |   0.9726 |  1.285174e+05 |   +0.04% |  7.14e-10 |
+    [INFO GPL-0038] Routability snapshot saved at iter = 177
+          176 |   0.5984 |  1.310160e+05 |          |           |
+          260 |   0.7004 |  1.902720e+05 |  +11.58% |  1.52e-07 |
+    [INFO GPL-0040] Routability iteration: 1
+
+The first timing pass ran with the core at 0.97 (its buffers kept), the
+snapshot that every routability pass returns to was taken at 0.97, and
+the first congestion estimate at 0.70, when the cells were still
+gathered in the middle. The estimate read the gathered cells as
+congestion (weighted 1.46) and each pass inflated them further, 61% in
+run 62's larger core, where the passes ended with twice the wire length,
+and up to divergence in the frozen one.
+
+7. Run 64: placement trials in the frozen core
+==============================================
+
+Two global placements of run 63's floorplan, each on 4 threads and taken
+through detailed placement, the tree and the global route on 6:
+
+- A: the stock thresholds carried to the average, snapshot 0.3,
+  routability check 0.18, timing passes at 0.30 and 0.15. The passes
+  started with the core at 0.67 (timing and snapshot), 0.44 (first check)
+  and 0.29 (second timing pass). Nine routability passes did not reach
+  their target and kept the least congested (weighted 1.14, 10.9%
+  inflation); the placement converged after 799 iterations with
+  268,474 um of half-perimeter wire.
+- B: routability passes off, timing passes as in A. It converged after
+  398 iterations at 251,666 um.
+
+.. list-table:: Run 64 trials
+   :header-rows: 1
+
+   * - Trial
+     - Placed (ideal clocks)
+     - Tree
+     - Global route
+   * - A
+     - +100.0 ps, 273,180 um estimated
+     - 4,154 hold buffers, +5.9 ps
+     - no overflow, 387,835 um, setup +5.3 ps, hold +9.9 ps, 135 hold buffers, 55.2% utilization
+   * - B
+     - +33.8 ps, 256,263 um estimated
+     - 5,516 hold buffers, +0.3 ps
+     - stopped by hand in its hold repair, once A was taken
+
+A is taken into the flow (``GLOBAL_PLACEMENT_ARGS`` in the bank's
+settings, commit 593a480). Trial B's tree first stopped because the bank's
+clock net was not of type CLOCK: only the routability passes set it, and
+the tree script took the macros' clock pins by that type. The script now
+takes the clock net from the constraints' clock sources.
+
+8. Not run
+==========
+
+The bank's tree, routes, ECO stage and views on this RTL in the frozen
+outline (run 65), the sparse-victim bank, the slice from its clock tree
+on, both sign-off runs of each level and the project's own checks on the
+layout (flat timing among them) have not been run on this RTL.

@@ -697,12 +697,30 @@ core.
      - --
      - --
      - --
-     - the frozen core of 200.18 x 93.96 um (commit 0ba288c), 12 threads: GPL-0307, divergence in the routability passes after 18.6% inflation; also at a step bound of 1.03, and at 1.01 overflow 0.2 at twice the wire length after 8,470 iterations (stopped); cause not yet found, so the frozen core is left unset (``mended_rtl.rst`` section 6)
+     - the frozen core of 200.18 x 93.96 um (commit 0ba288c), 12 threads: GPL-0307, divergence in the routability passes after 18.6% inflation; also at a step bound of 1.03, and at 1.01 overflow 0.2 at twice the wire length after 8,470 iterations (stopped); the passes had started on the overflow averaged over the core and its three fences, with the core's cells not yet spread (``mended_rtl.rst`` section 6)
+   * - 64
+     - dir_bank
+     - global route (trial A)
+     - +5.3
+     - 0
+     - +9.9
+     - 0
+     - --
+     - run 63's floorplan, placement thresholds carried to the average over the regions (commit 593a480), 4 and 6 threads: 10.9% inflation, 4,154 hold buffers from the tree, 387,835 um, 55.2% (``mended_rtl.rst`` section 7)
+   * - 64
+     - dir_bank
+     - clock tree (trial B)
+     - +0.3
+     - --
+     - --
+     - --
+     - --
+     - routability passes off: 5,516 hold buffers from the tree; stopped by hand in the global route's hold repair once A was taken (``mended_rtl.rst`` section 7)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
 9 to 45 that of commit 9042cbd, and runs 46, 48 and 49 that of commit 20c84c3 (review
-finding DR-39), and runs 62 and 63 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
+finding DR-39), and runs 62 to 64 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.
@@ -728,4 +746,5 @@ The records below explain the runs that decided something.
   ``slice_ir.rst``: the trials behind the balanced bank tree, the slice's
   drawn clock trunk and the slice's grid, and runs 49 and 50.
 - ``mended_rtl.rst``: run 62, both levels again on the mended RTL, the
-  bank's macro placement and its global route's layer capacity.
+  bank's macro placement and its global route's layer capacity; runs 63
+  and 64, the bank's global placement in the frozen core.

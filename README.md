@@ -59,7 +59,7 @@ no sign-off run has read yet.
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Layout of this commit's RTL | run 62: the bank routed through its ECO stage and finish (setup +16.25 ps) and gave SIGNOFF FAIL with 27 checks passed (setup +7.8 ps, hold +6.6 ps, DRC, LVS, IR) and two failed: its die of 19,621 um2 against at most 19,450 and its synthesized cell count against the recorded one; the slice's global route read -13.0 ps in an outline of 142,446 um2 against at most 141,600. Run 63, in the frozen bank outline, stopped in the bank's global placement on GPL-0307 (`runs/mended_rtl.rst`) | the mended RTL has 4% more cells, which size both outlines beyond the frozen ones; in the frozen core (an estimated 52.5%) the bank's placement diverged in its routability passes, cause not yet found, so the flow still sizes the outline from the netlist |
+| Layout of this commit's RTL | run 62, in outlines sized from the netlist: the bank routed through its ECO stage and finish (setup +16.25 ps) and gave SIGNOFF FAIL with 27 checks passed (setup +7.8 ps, hold +6.6 ps, DRC, LVS, IR) and two failed, its die of 19,621 um2 against at most 19,450 and its synthesized cell count against the recorded one. In the frozen bank core, run 64's trial placed, treed and globally routed the bank with no overflow, setup +5.3 ps and hold +9.9 ps (`runs/mended_rtl.rst`) | the mended RTL has 4% more cells; the bank is now held in the frozen core, where its global placement diverged until its start thresholds were carried to the overflow that the placer averages over the core and the fences (run 63). The frozen-core layout (run 65) has not yet been routed, and the slice not yet built on it |
 | Flat timing (`flat-timing`) | not yet run with the corrected check; run 61's check read setup +5.3 ps at SS and hold +4.6 ps at FF in both modes and failed on 21,546 endpoints unconstrained in shift mode | that check held `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so the gated registers were untimed in shift mode, and it gave the banks' SRAMs a 5% derate; both are corrected (`make flat-timing-case`) |
 | Bank utilization (`bank-utilization`) | 56.2% routed against 52% (run 60) | hold buffers; the frozen netlist with its scan flops and tree alone takes 53.8% of the frozen outline |
 | Planned cells (`planned-cells`) | the size check passes at both levels | the locked cell settings (36,000 top, 52,000 bank) are not the planned sizes of the specification's section 11.3 |
