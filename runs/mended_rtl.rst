@@ -250,10 +250,44 @@ clock net was not of type CLOCK: only the routability passes set it, and
 the tree script took the macros' clock pins by that type. The script now
 takes the clock net from the constraints' clock sources.
 
-8. Not run
+8. Run 65: the bank in the frozen core
+======================================
+
+The bank from synthesis on, 12 threads, with commit 593a480's settings
+(the slice placed beside it on 3 threads against the placed bank's
+abstract). Its placement repeated trial A's exactly (the same wire
+length at every step), so the tree and global route read as in section
+7: 4,154 hold buffers from the tree, no overflow, setup +5.3 ps and hold
++9.9 ps. The detailed route ended with no violation after seven passes
+(13,468, 2,344, 1,745, 39, 9, 8, 0) in 1 h 13 min, with 330,482 um of
+wire and 380,285 vias.
+
+The ECO stage's first round read the routed wires at -35.5 ps and hold
++1.1 ps with two slew misses, and its repairs (one buffer, seven cells
+resized, 146 hold buffers) left +16.7 ps and +10.0 ps with 308 nets to
+route. Its detailed route stopped twice on a pin of the fenced busy
+table, each time in the third pass after 1,207 and 764 violations::
+
+    [ERROR DRT-1231] Pin u_busy.g_entry\[11\].set_equal_q$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_busy.g_entry\[13\].recall_q$_DFF_P_/D does not have access point
+
+The third try, with both pins' nets routed anew, ended with no violation
+after five passes (1,219, 765, 751, 5, 0) in 34 min. The second round
+read +16.6 ps and hold +8.6 ps, added 7 hold buffers and routed 14 nets
+again; its route ended with no violation after seven passes (347, 340,
+340, 4, 1, 1, 0) in 44 min. The finish's report read setup +16.16 ps,
+hold +6.67 ps, 33,877 cells and 55.3% utilization, on a die of
+19,448.7 um2; the bank's views were then written. The bank has not been
+through sign-off.
+
+The slice's outline on this bank is that of release 1.0: a core of
+839.38 x 166.05 um and a die of 141,555 um2. Placed against the bank's
+placed abstract it had 56,134 cells and setup +1.5 ps with ideal
+clocks.
+
+9. Not run
 ==========
 
-The bank's tree, routes, ECO stage and views on this RTL in the frozen
-outline (run 65), the sparse-victim bank, the slice from its clock tree
-on, both sign-off runs of each level and the project's own checks on the
-layout (flat timing among them) have not been run on this RTL.
+The sparse-victim bank, the slice from its clock tree on, both sign-off
+runs of each level and the project's own checks on the layout (flat
+timing among them) have not been run on this RTL in the frozen outlines.

@@ -716,11 +716,38 @@ core.
      - --
      - --
      - routability passes off: 5,516 hold buffers from the tree; stopped by hand in the global route's hold repair once A was taken (``mended_rtl.rst`` section 7)
+   * - 65
+     - dir_bank
+     - detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - the frozen core, commit 593a480, 12 threads: placement, tree and global route as run 64's trial A; 0 violations after seven passes, 1 h 13 min, 330,482 um (``mended_rtl.rst`` section 8)
+   * - 65
+     - dir_bank
+     - ECO stage and finish
+     - +16.16
+     - 0
+     - +6.67
+     - --
+     - 0
+     - round 1 from -35.5 ps on the routed wires, 146 hold buffers, 308 nets, two tries stopped on DRT-1231 at busy-table pins and the third clean after five passes; round 2 from +16.6 ps and +8.6 ps, 7 hold buffers, 14 nets, clean after seven passes; 33,877 cells, 55.3%, die 19,448.7 um2; not yet signed off (``mended_rtl.rst`` section 8)
+   * - 65
+     - dir_slice
+     - placement
+     - +1.5
+     - 0
+     - --
+     - --
+     - --
+     - against run 65's placed bank abstract, 3 threads: the outline of release 1.0 (141,555 um2), 56,134 cells, ideal clocks (``mended_rtl.rst`` section 8)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
 9 to 45 that of commit 9042cbd, and runs 46, 48 and 49 that of commit 20c84c3 (review
-finding DR-39), and runs 62 to 64 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
+finding DR-39), and runs 62 to 65 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.
@@ -747,4 +774,5 @@ The records below explain the runs that decided something.
   drawn clock trunk and the slice's grid, and runs 49 and 50.
 - ``mended_rtl.rst``: run 62, both levels again on the mended RTL, the
   bank's macro placement and its global route's layer capacity; runs 63
-  and 64, the bank's global placement in the frozen core.
+  and 64, the bank's global placement in the frozen core; run 65, the
+  bank laid out in it.

@@ -59,9 +59,9 @@ no sign-off run has read yet.
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Layout of this commit's RTL | run 62, in outlines sized from the netlist: the bank routed through its ECO stage and finish (setup +16.25 ps) and gave SIGNOFF FAIL with 27 checks passed (setup +7.8 ps, hold +6.6 ps, DRC, LVS, IR) and two failed, its die of 19,621 um2 against at most 19,450 and its synthesized cell count against the recorded one. In the frozen bank core, run 64's trial placed, treed and globally routed the bank with no overflow, setup +5.3 ps and hold +9.9 ps (`runs/mended_rtl.rst`) | the mended RTL has 4% more cells; the bank is now held in the frozen core, where its global placement diverged until its start thresholds were carried to the overflow that the placer averages over the core and the fences (run 63). The frozen-core layout (run 65) has not yet been routed, and the slice not yet built on it |
+| Layout of this commit's RTL | run 65, in the frozen outlines: the bank routed through its ECO stage and finish with setup +16.16 ps, hold +6.67 ps and a die of 19,448.7 um2, not yet signed off; the slice placed in release 1.0's outline (141,555 um2) at +1.5 ps with ideal clocks (`runs/mended_rtl.rst`). Run 62, in outlines sized from the netlist, gave the bank SIGNOFF FAIL on its die area alone among the layout checks | the mended RTL has 4% more cells; in the frozen core the bank's global placement diverged until its start thresholds were carried to the overflow that the placer averages over the core and the fences (run 63). The slice's tree, routes and ECO stage, the sparse-victim bank and slice, and the single sign-off run of both levels are still to be run on this layout |
 | Flat timing (`flat-timing`) | not yet run with the corrected check; run 61's check read setup +5.3 ps at SS and hold +4.6 ps at FF in both modes and failed on 21,546 endpoints unconstrained in shift mode | that check held `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so the gated registers were untimed in shift mode, and it gave the banks' SRAMs a 5% derate; both are corrected (`make flat-timing-case`) |
-| Bank utilization (`bank-utilization`) | 56.2% routed against 52% (run 60) | hold buffers; the frozen netlist with its scan flops and tree alone takes 53.8% of the frozen outline |
+| Bank utilization (`bank-utilization`) | 55.3% routed against 52% on this RTL (run 65, before sign-off); 56.2% in release 1.0 (run 60) | hold buffers; the frozen netlist with its scan flops and tree alone takes 53.8% of the frozen outline |
 | Planned cells (`planned-cells`) | the size check passes at both levels | the locked cell settings (36,000 top, 52,000 bank) are not the planned sizes of the specification's section 11.3 |
 
 Release 1.0 is the commit tagged `v1.0`, with the flow sources of commit
