@@ -237,7 +237,8 @@ if {$::env(ECO_SIZE_PHASE) eq "apply"} {
     dict set lengths [$net getName] [wire_length $net]
   }
   set fh [open $results/$change_list]
-  set lines [split [string trim [read $fh]] "\n"]
+  # An empty list (the choice found nothing to change) has no lines.
+  set lines [lsearch -all -inline -not -exact [split [string trim [read $fh]] "\n"] {}]
   close $fh
   set late {}
   foreach line $lines {
@@ -260,6 +261,14 @@ if {$::env(ECO_SIZE_PHASE) eq "apply"} {
     }
   }
   puts "slice_eco_size: [expr {[llength $lines] - [llength $late]}] threshold swaps made with their wires kept"
+  # With no cell resized or moved, every net keeps its wire and its pins,
+  # so there is nothing to route: the database is written as it stands,
+  # with its fillers, and no detailed route goes over the die.
+  if {[llength $late] == 0} {
+    puts "ECO round $round: 0 nets to route again; no cell resized or moved"
+    orfs_write_db $results/5_route.odb
+    exit 0
+  }
   remove_fillers
   if {[env_var_exists_and_non_empty ECO_ROUTE_LAYERS_TCL]} {
     source $::env(ECO_ROUTE_LAYERS_TCL)
