@@ -285,9 +285,72 @@ The slice's outline on this bank is that of release 1.0: a core of
 placed abstract it had 56,134 cells and setup +1.5 ps with ideal
 clocks.
 
-9. Not run
-==========
+9. Run 66: the bank's sign-off and the slice's tree and routes
+==============================================================
 
-The sparse-victim bank, the slice from its clock tree on, both sign-off
-runs of each level and the project's own checks on the layout (flat
-timing among them) have not been run on this RTL in the frozen outlines.
+``make signoff-dir_bank`` on run 65's bank (3 threads, beside the slice's
+stages) gave SIGNOFF FAIL on the record check alone; every other check
+passed, among them goals (die 19,449 um2 against at most 19,450), slack
+(setup +7.4 ps at SS, hold +5.6 ps at FF), clocks (clock slew 35.5 ps,
+port-register skew 27.9 ps), IR drop (0.56%), DRC and LVS. The record
+check compares the main figures with those recorded for release 1.0's
+bank (run 60), which this layout moved by more than 2%::
+
+    fail cell_area_um2: 4707.4, recorded as 4881 (within 97.6)
+    fail synth_cells: 25186, recorded as 24177 (within 484)
+    fail wire_length_um: 3.3074e+05, recorded as 3.6579e+05 (within 7.32e+03)
+
+The figures are recorded by the single ``make signoff`` run with
+``SIGNOFF_FLAGS=--record`` that signs off both levels; until then the
+bank is not signed off.
+
+The slice went on from run 65's placement on 11 threads, against run
+65's routed bank views. Its tree took 11 minutes: the stage's own repair
+ended at setup +0.2 ps and hold +1.4 ps, short of its 10 ps hold margin
+(RSZ-0064). The global route took 40 minutes and ended with no overflow
+after its extra iterations, 911,699 um of wire and 63% utilization; its
+repair took setup from -30.3 ps to +0.2 ps and added 43 hold buffers,
+and the stage's report read setup +1.8 ps and hold +10.0 ps.
+
+The detailed route ended with no violation after nine passes (30,352,
+4,940, 3,764, 380, 48, 17, 8, 8, 0) in 2 h 48 min, 2 h 56 min for the
+stage, at a peak of 26.5 GB, with 803,970 um of wire and 665,669 vias;
+the sparse-victim bank's ECO ran beside it on 4 threads for most of that
+time. ``runs/dir_slice_run66_route.png`` is this routed slice (cells as
+outlines, banks as their abstracts, the register files' pins in red),
+drawn by ``flow/scripts/layout_image.py`` from a DEF written from the
+stage's database; at that scale the cells' outlines cover the wires.
+
+The ECO stage's extraction was run, and its first round was stopped by
+hand as it began, so that the run ends between stages; its route of
+every net took an hour on run 61. Timed on
+that extraction at both corners, as the first round reads it, the
+routed slice stands at::
+
+    ROUTED: setup -70.4 ps, hold -9.4 ps, 58 slew and 0 capacitance misses
+
+Setup is worst from ``u_response_gen.read_ptr_q[1]`` through a chain of
+five repeaters and two more behind an inverter into
+``ring_rsp1_flit[52]`` (total negative slack -2,378 ps), and hold
+between two bits of ``u_tracker_pool.bank_q``. These are the misses that
+the ECO stage's rounds exist to repair; whether its rounds as committed
+(among them the third round and the first round's channel buffers,
+written for release 1.0's layout) are needed on this layout is read from
+what each round changes once the stage has run.
+
+The sparse-victim bank was started beside the slice on 4 threads. Its
+first try was stopped by hand in the ECO's route, since that route held
+15.8 GB and the slice's 20.8 GB with 10 GB left free and the slice's
+routes still to grow; the second try, started once the slice's route had
+shown its peak, was stopped by hand after 1 h 45 min, its route still in its first
+pass. The ECO's
+synthesis is done (its run's stamp holds); the ECO itself starts again
+from its first run.
+
+10. Not run
+===========
+
+The slice's ECO stage, finish and views, the sparse-victim slice, the
+sign-off runs of the slice and of both sparse-victim levels, the single
+``make signoff`` run with its record, and the project's own checks on
+this layout (flat timing among them) have not been run.

@@ -743,11 +743,38 @@ core.
      - --
      - --
      - against run 65's placed bank abstract, 3 threads: the outline of release 1.0 (141,555 um2), 56,134 cells, ideal clocks (``mended_rtl.rst`` section 8)
+   * - 66
+     - dir_bank
+     - sign-off
+     - +7.4
+     - 0
+     - +5.6
+     - --
+     - 0
+     - ``signoff run`` on run 65's bank, 3 threads: SIGNOFF FAIL on the record check alone (cell area 4,707.4 um2, synthesized cells 25,186 and wire 330,740 um against release 1.0's recorded 4,881, 24,177 and 365,790); goals (die 19,449 um2), DRC, LVS, IR drop 0.56%, clock slew 35.5 ps, port-register skew 27.9 ps and every other check pass (``mended_rtl.rst`` section 9)
+   * - 66
+     - dir_slice
+     - clock tree and global route
+     - +1.8
+     - 0
+     - +10.0
+     - 0
+     - --
+     - run 65's placement against run 65's routed bank views, 11 threads: tree in 11 min (+0.2 ps, hold +1.4 ps); global route in 40 min, no overflow after its extra iterations, 911,699 um, 63%, its repair from -30.3 ps, 43 hold buffers (``mended_rtl.rst`` section 9)
+   * - 66
+     - dir_slice
+     - detailed route
+     - -70.4
+     - -2,378
+     - -9.4
+     - --
+     - 0
+     - 0 violations after nine passes, 2 h 48 min on 11 threads (the sparse-victim bank on 4 beside it), peak 26.5 GB, 803,970 um; slack as the ECO stage's first round reads it on the extracted wires, 58 slew misses; the ECO stage was stopped after its extraction (``mended_rtl.rst`` section 9)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
 9 to 45 that of commit 9042cbd, and runs 46, 48 and 49 that of commit 20c84c3 (review
-finding DR-39), and runs 62 to 65 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
+finding DR-39), and runs 62 to 66 that of commit a295700 (DR-61 to DR-63). From run 10 on, hold is judged on the
 built clock tree. Hold
 before the clock tree is judged with ideal clocks and is only a guide.
 The records below explain the runs that decided something.
@@ -775,4 +802,5 @@ The records below explain the runs that decided something.
 - ``mended_rtl.rst``: run 62, both levels again on the mended RTL, the
   bank's macro placement and its global route's layer capacity; runs 63
   and 64, the bank's global placement in the frozen core; run 65, the
-  bank laid out in it.
+  bank laid out in it; run 66, the bank's sign-off and the slice's tree
+  and routes.
