@@ -321,13 +321,10 @@ outlines, banks as their abstracts, the register files' pins in red),
 drawn by ``flow/scripts/layout_image.py`` from a DEF written from the
 stage's database; at that scale the cells' outlines cover the wires.
 
-The ECO stage's extraction was run, and its first round was stopped by
-hand as it began, so that the run ends between stages; its route of
-every net took an hour on run 61. Timed on
-that extraction at both corners, as the first round reads it, the
-routed slice stands at::
+The ECO stage's extraction was run. Timed on it at both corners, as the
+first round reads it, the routed slice stands at::
 
-    ROUTED: setup -70.4 ps, hold -9.4 ps, 58 slew and 0 capacitance misses
+    ECO round 1 before, routed parasitics: setup -70.4 ps, hold -9.4 ps, 58 slew and 0 capacitance misses
 
 Setup is worst from ``u_response_gen.read_ptr_q[1]`` through a chain of
 five repeaters and two more behind an inverter into
@@ -337,6 +334,21 @@ the ECO stage's rounds exist to repair; whether its rounds as committed
 (among them the third round and the first round's channel buffers,
 written for release 1.0's layout) are needed on this layout is read from
 what each round changes once the stage has run.
+
+The first round was then run on 11 threads. Its repairs read::
+
+    slice_eco_repair: 26 nets cross the bank row with a load over 288 ps
+    ECO round 1 after the channel buffers, their nets unrouted: setup -70.4 ps, hold -9.4 ps, 50 slew and 0 capacitance misses
+    ECO round 1 after the free repair_design: setup -73.3 ps, hold -9.4 ps, 6 slew and 0 capacitance misses
+    ECO round 1 after repairs, new nets unrouted: setup 0.1 ps, hold 5.1 ps, 6 slew and 0 capacitance misses
+    ECO round 1: 499 nets to route again
+
+so the first round's channel buffers are needed on this layout as on
+release 1.0's. Its route of every net from its guides
+(``slice_eco_pre.tcl``) was stopped by hand in its first pass, at 80%
+with 18,142 violations after 30 minutes and 25.3 GB, since at the route
+stage's pace it would have taken over two hours; the ECO stage starts
+again from that round, with the route stage's database unchanged.
 
 The sparse-victim bank was started beside the slice on 4 threads. Its
 first try was stopped by hand in the ECO's route, since that route held
@@ -350,7 +362,7 @@ from its first run.
 10. Not run
 ===========
 
-The slice's ECO stage, finish and views, the sparse-victim slice, the
+The slice's ECO stage past its extraction, its finish and views, the sparse-victim slice, the
 sign-off runs of the slice and of both sparse-victim levels, the single
 ``make signoff`` run with its record, and the project's own checks on
 this layout (flat timing among them) have not been run.

@@ -769,7 +769,7 @@ core.
      - -9.4
      - --
      - 0
-     - 0 violations after nine passes, 2 h 48 min on 11 threads (the sparse-victim bank on 4 beside it), peak 26.5 GB, 803,970 um; slack as the ECO stage's first round reads it on the extracted wires, 58 slew misses; the ECO stage was stopped after its extraction (``mended_rtl.rst`` section 9)
+     - 0 violations after nine passes, 2 h 48 min on 11 threads (the sparse-victim bank on 4 beside it), peak 26.5 GB, 803,970 um; slack as the ECO stage's first round reads it on the extracted wires, 58 slew misses; round 1's repairs (26 channel buffers among them) reached +0.1 ps and hold +5.1 ps with 6 slew misses before their route, which was stopped in its first pass (``mended_rtl.rst`` section 9)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
