@@ -163,13 +163,25 @@ if {[env_var_exists_and_non_empty ECO_NO_ACCESS_LIST]} {
   }
 }
 
+# Hold repair can take the whole wire off a net whose pins it leaves as
+# they were: on the sparse-victim bank of run 66 a scan link between two
+# write-queue flops kept its four pins and lost its wire in
+# repair_timing -hold, and in no step before it. Such a net is routed
+# again with the changed ones. A net that keeps its pins and only part
+# of its wire stops the round.
 set changed 0
 set altered 0
+set unwired {}
 foreach net [signal_nets $block] {
   set name [$net getName]
   if {![dict exists $again $name] && [dict exists $signatures $name]
       && [dict get $signatures $name] eq [net_signature $net]} {
-    if {[dict get $lengths $name] != [wire_length $net]} {
+    set before [dict get $lengths $name]
+    set now [wire_length $net]
+    if {$before >= 0 && $now < 0} {
+      lappend unwired $name
+      incr changed
+    } elseif {$before != $now} {
       incr altered
     }
     continue
@@ -179,6 +191,9 @@ foreach net [signal_nets $block] {
     odb::dbWire_destroy $wire
   }
   incr changed
+}
+if {[llength $unwired] > 0} {
+  puts "ECO round $round: [llength $unwired] nets with their pins unchanged lost their whole wires in the repairs and are routed again: [join $unwired { }]"
 }
 puts "ECO round $round: $changed nets to route again"
 if {$altered > 0} {
