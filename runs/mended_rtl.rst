@@ -353,11 +353,13 @@ again from that round, with the route stage's database unchanged.
 The sparse-victim bank was started beside the slice on 4 threads. Its
 first try was stopped by hand in the ECO's route, since that route held
 15.8 GB and the slice's 20.8 GB with 10 GB left free and the slice's
-routes still to grow; the second try, started once the slice's route had
-shown its peak, was stopped by hand after 1 h 45 min, its route still in its first
-pass. The ECO's
-synthesis is done (its run's stamp holds); the ECO itself starts again
-from its first run.
+routes still to grow. The second try, started once the slice's route had
+shown its peak, ran ``sparse_eco.tcl`` to its end: 132 cells added and
+none moved (at most 400), the changed register inputs proved against the
+patched RTL, and a detailed route of 1 h 36 min on 4 threads with no
+violation after its passes (469, 14, 0). It was stopped by hand in the
+extraction that follows, a minute after that run's stamp was written, so
+the stage goes on from its first ECO round.
 
 10. Not run
 ===========

@@ -118,7 +118,10 @@ bank the second such try routed clean in 1 h 43 min. Where the tries
 fail, the last one routes every net again, so the final wires are a
 route that no round has timed, only the finish and sign-off; the cause of those first-pass violations in a
 route of a few nets is not known; each ECO round's detailed route goes
-over the whole die although it routes few nets; a stage's digest includes its run targets
+over the whole die although it routes few nets; hold repair in an ECO round can
+take the whole wire off a net whose pins it leaves unchanged (one scan link
+of the sparse-victim bank in run 66, cause inside the repair not known),
+and such a net is routed again with the changed ones; a stage's digest includes its run targets
 with absolute script paths, so the build cache serves only a checkout at
 the path that built it, and a checkout elsewhere runs the ECO stages
 again; the slice's first ECO round opens a gap of four rows in one
