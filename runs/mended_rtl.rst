@@ -361,10 +361,72 @@ violation after its passes (469, 14, 0). It was stopped by hand in the
 extraction that follows, a minute after that run's stamp was written, so
 the stage goes on from its first ECO round.
 
-10. Not run
+10. Run 66 resumed: the sparse-victim bank and the slice's ECO rounds
+=====================================================================
+
+The sparse-victim bank went on from its first ECO round on 4 threads,
+beside the slice's ECO stage on 11. That round first stopped before its
+route: one net that kept its four pins had lost its whole wire, a scan
+link from ``u_wq.g_way[7].g_entry[0].word_q[59]`` to ``word_q[58]``'s
+scan input. A copy of ``eco_route.tcl`` that printed that net's wire
+after each step showed it whole after ``repair_design`` and setup repair
+and gone after ``repair_timing -hold``. ``eco_route.tcl`` now routes such
+a net again with the changed ones (commit 27329f9); a net that keeps its
+pins and only part of its wire still stops the round. The base bank's
+and the slice's rounds that had run met no such net, and their stages
+were restamped for the new script with that reason. The same net lost
+its wire in the second round too::
+
+    ECO round 1 before, routed parasitics: setup -18.8 ps, hold 9.4 ps, 0 slew and 0 capacitance misses
+    ECO round 1 after repairs, new nets unrouted: setup 17.2 ps, hold 10.1 ps, 0 slew and 0 capacitance misses
+    ECO round 1: 27 nets to route again
+    ECO round 2 before, routed parasitics: setup 17.0 ps, hold 9.5 ps, 0 slew and 0 capacitance misses
+    ECO round 2 after repairs, new nets unrouted: setup 17.0 ps, hold 10.1 ps, 0 slew and 0 capacitance misses
+    ECO round 2: 7 nets to route again
+
+Round 1's route ended clean after seven passes (393, 215, 208, 17, 8, 8,
+0) in 1 h 43 min, round 2's after five (224, 216, 216, 7, 0) in 1 h 9 min,
+at 15.5 GB. The finish read setup +17.3 ps and hold +6.5 ps with no slew
+miss, at 55% utilization, and the views were written.
+
+``make signoff-dir_bank_eco`` on that bank (4 threads, 26 minutes) gave
+SIGNOFF FAIL on the record check alone, like the base bank's in section
+9. Every other check passed: slack (setup +8.3 ps at SS, hold +5.7 ps at
+FF), goals (die 19,449 um2, 139 ECO cells against at most 400), frozen
+(139 cells added, 4 resized, none moved or removed), clocks (clock slew
+35.5 ps, port-register skew 27.5 ps), IR drop 0.56%, DRC, LVS, equiv,
+gatesim, bench, coverage and mutants. The figures that moved more than
+the record allows from release 1.0's::
+
+    cell area 4721.5, recorded as 4904.9
+    ECO cells 139, recorded as 274
+    synthesized cells 25302, recorded as 24476
+    wire length 3.3563e+05, recorded as 3.7146e+05
+
+The slice's first round routed every net again from its guides, with no
+violation after nine passes (30,482, 5,027, 3,747, 360, 21, 3, 2, 2, 0)
+in 2 h 41 min at a peak of 28.6 GB. The second round read that route on
+its own extraction, which moved every wire::
+
+    ECO round 2 before, routed parasitics: setup -54.6 ps, hold -6.4 ps, 28 slew and 0 capacitance misses
+    ECO round 2 after the free repair_design: setup -54.6 ps, hold -6.4 ps, 2 slew and 0 capacitance misses
+    ECO round 2 after repairs, new nets unrouted: setup 10.1 ps, hold 5.0 ps, 2 slew and 0 capacitance misses
+    ECO round 2: 291 nets to route again
+
+Its route stopped in its first pass on a pin without an access point, a
+scan enable that no repair touched (``u_response_gen.g_entry[7].entry_q[56]``,
+DRT-1231), and went again with that pin's net routed anew; that try's
+first pass ended with 3,028 violations and no such stop. It was stopped
+by hand at 40% of its second pass (2,529 violations), since its passes
+would have run for more than another hour, so the stage goes on from
+round 2's route. Whether the third round changes
+anything on this layout is read once round 2 has ended.
+
+11. Not run
 ===========
 
-The slice's ECO stage past its extraction, its finish and views, the sparse-victim slice, the
-sign-off runs of the slice and of both sparse-victim levels, the single
+The slice's ECO stage from its second round's route, its finish and
+views, the sparse-victim slice, the sign-off runs of both slice
+revisions, the single
 ``make signoff`` run with its record, and the project's own checks on
 this layout (flat timing among them) have not been run.

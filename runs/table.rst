@@ -770,6 +770,33 @@ core.
      - --
      - 0
      - 0 violations after nine passes, 2 h 48 min on 11 threads (the sparse-victim bank on 4 beside it), peak 26.5 GB, 803,970 um; slack as the ECO stage's first round reads it on the extracted wires, 58 slew misses; round 1's repairs (26 channel buffers among them) reached +0.1 ps and hold +5.1 ps with 6 slew misses before their route, which was stopped in its first pass (``mended_rtl.rst`` section 9)
+   * - 66
+     - dir_bank (sparse)
+     - ECO, its rounds and finish
+     - +17.3
+     - 0
+     - +6.5
+     - --
+     - 0
+     - the sparse-victim ECO on run 65's closed bank, 4 threads: 132 cells added, none moved, proved, routed clean in 1 h 36 min; round 1 from -18.8 ps (27 nets, one of them a net whose wire hold repair removed) clean after seven passes in 1 h 43 min, round 2 (7 nets) clean after five in 1 h 9 min; 55% (``mended_rtl.rst`` sections 9 and 10)
+   * - 66
+     - dir_bank (sparse)
+     - sign-off
+     - +8.3
+     - 0
+     - +5.7
+     - --
+     - 0
+     - ``signoff run`` on that bank, 4 threads, 26 min: SIGNOFF FAIL on the record check alone (cell area 4,721.5 um2, 139 ECO cells, 25,302 synthesized cells and 335,630 um of wire against release 1.0's 4,904.9, 274, 24,476 and 371,460); goals (die 19,449 um2, 139 of at most 400 cells), frozen, IR drop 0.56%, clock slew 35.5 ps, port-register skew 27.5 ps, DRC, LVS and every other check pass (``mended_rtl.rst`` section 10)
+   * - 66
+     - dir_slice
+     - ECO rounds 1 and 2
+     - +10.1
+     - --
+     - +5.0
+     - --
+     - --
+     - round 1 routed every net again from its guides: clean after nine passes in 2 h 41 min on 11 threads, peak 28.6 GB; round 2 read it at -54.6 ps, hold -6.4 ps and 28 slew misses, and its repairs (291 nets, figures with the new nets unrouted) reached +10.1 ps and hold +5.0 ps with 2 slew misses; its route stopped once on DRT-1231 at a scan enable and was stopped by hand in its second try (``mended_rtl.rst`` section 10)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
