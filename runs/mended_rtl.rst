@@ -422,11 +422,63 @@ would have run for more than another hour, so the stage goes on from
 round 2's route. Whether the third round changes
 anything on this layout is read once round 2 has ended.
 
-11. Not run
+11. Run 67: the layout again from synthesis
+===========================================
+
+The build folder of run 66 was lost with its machine, so run 67 lays
+out the same commit's flow again from synthesis into an empty build
+folder, on a machine of the same kind. Every
+stage was given the thread count that run 65 or 66 gave it: the bank 12,
+the slice's placement 3, the slice's tree and routes 11, the
+sparse-victim bank 4.
+
+The bank repeated run 65 exactly. The tree's 4,154 hold buffers, the
+global route's 135, the detailed route's passes (13,468, 2,344, 1,745,
+39, 9, 8, 0) with 330,482 um of wire and 380,285 vias, and the ECO
+stage's rounds read the same: round 1 from -35.5 ps to +16.7 ps on 308
+nets, two tries stopped on DRT-1231 at the same two busy-table pins and
+the third clean after five passes (1,219, 765, 751, 5, 0), round 2 on 14
+nets clean after seven (347, 340, 340, 4, 1, 1, 0), and the finish read
+setup +16.16 ps. The bank took 2 h 18 min from synthesis to its views,
+the detailed route 39 min against run 65's 1 h 13 min, and the ECO stage
+1 h 21 min. Its sign-off was not run again in run 67; every figure above
+is that of the layout that section 9's sign-off read, but the two
+databases were not compared, the first having been lost.
+
+The slice's placement repeated run 65's (+1.51 ps with ideal clocks),
+and its tree and global route repeated run 66's: setup +0.21 ps and hold
++1.42 ps after the tree, 911,699 um of global route and 43 hold buffers
+from its repair.
+
+The slice's detailed route repeated run 66's too: no violation after
+nine passes (30,352, 4,940, 3,764, 380, 48, 17, 8, 8, 0), 803,970 um of
+wire and 665,669 vias, in 1 h 29 min at a peak of 25.9 GB against 2 h 48
+min in run 66. The tree took 7 minutes and the global route 19. The
+ECO stage was then started on the routed slice. Its first round read the
+routed wires as run 66's did (setup -70.4 ps, hold -9.4 ps, 58 slew
+misses; 499 nets to route after its repairs), and its route of every net
+met 30,482 violations in its first pass, as run 66's had. That route was
+stopped by hand in its second pass, so that no run was left going when
+run 67's records were written; the stage keeps the first round's
+extraction and goes on from its route.
+
+The sparse-victim ECO on this bank added 132 cells and moved none, as in
+run 66. Its route ended with no violation after five passes (1,558,
+507, 469, 14, 0; run 66's record gave only the last three), and its
+rounds read as in run 66's section 10: round 1 from -18.8 ps to +17.2 ps
+on 27 nets, with the same scan link routed again after hold repair had
+taken its wire, clean after seven passes (393, 215, 208, 17, 8, 8, 0);
+round 2 on 7 nets clean after five (224, 216, 216, 7, 0). The finish
+read setup +17.29 ps and hold +6.49 ps, and the views were written. The
+ECO took 51 min, round 1 1 h 4 min and round 2 53 min, at a peak of
+16.3 GB; this bank's sign-off was not run again in run 67.
+
+12. Not run
 ===========
 
-The slice's ECO stage from its second round's route, its finish and
-views, the sparse-victim slice, the sign-off runs of both slice
-revisions, the single
-``make signoff`` run with its record, and the project's own checks on
-this layout (flat timing among them) have not been run.
+On this layout, the slice's ECO stage from its first round's route (its
+three rounds), its finish and views, the sparse-victim slice, the
+sign-off runs of both slice revisions, the single ``make signoff`` run
+with its record, and the project's own checks (flat timing among them)
+have not been run. Whether the slice's third ECO round changes anything
+on this layout is therefore not known.

@@ -797,6 +797,33 @@ core.
      - --
      - --
      - round 1 routed every net again from its guides: clean after nine passes in 2 h 41 min on 11 threads, peak 28.6 GB; round 2 read it at -54.6 ps, hold -6.4 ps and 28 slew misses, and its repairs (291 nets, figures with the new nets unrouted) reached +10.1 ps and hold +5.0 ps with 2 slew misses; its route stopped once on DRT-1231 at a scan enable and was stopped by hand in its second try (``mended_rtl.rst`` section 10)
+   * - 67
+     - dir_bank
+     - synthesis to views
+     - +16.16
+     - 0
+     - +6.67
+     - 0
+     - 0
+     - the same commit's flow again from an empty build folder, 12 threads: every step as run 65 (4,154 and 135 hold buffers, route passes 13,468 to 0, 330,482 um and 380,285 vias, ECO round 1 clean at its third try, round 2 clean); 2 h 18 min from synthesis to views, detailed route 39 min (``mended_rtl.rst`` section 11)
+   * - 67
+     - dir_slice
+     - placement to detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - placement on 3 threads as run 65's (+1.51 ps); tree, global route and detailed route on 11 threads as run 66's (+0.21 ps and hold +1.42 ps after the tree, 911,699 um, 43 hold buffers; 0 violations after the same nine passes, 803,970 um, 665,669 vias); route 1 h 29 min at a peak of 25.9 GB; the ECO stage stopped by hand in its first round's route (``mended_rtl.rst`` section 11)
+   * - 67
+     - dir_bank (sparse)
+     - ECO, its rounds and finish
+     - +17.29
+     - 0
+     - +6.49
+     - --
+     - 0
+     - on run 67's bank, 4 threads: 132 cells added and none moved, routed clean after five passes (1,558, 507, 469, 14, 0); rounds 1 (27 nets) and 2 (7 nets) as run 66's, clean after seven and five passes; 2 h 54 min from the ECO to its views (``mended_rtl.rst`` section 11)
 
 Runs 1 to 4 read the RTL of 22:53 on the first day, before the throughput
 and deadlock changes. Runs 5 and 6 read the RTL of commit 98a111f, and runs
@@ -830,4 +857,4 @@ The records below explain the runs that decided something.
   bank's macro placement and its global route's layer capacity; runs 63
   and 64, the bank's global placement in the frozen core; run 65, the
   bank laid out in it; run 66, the bank's sign-off and the slice's tree
-  and routes.
+  and routes; run 67, the layout again from an empty build folder.

@@ -59,8 +59,8 @@ no sign-off run has read yet.
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Layout of this commit's RTL | run 66, in the frozen outlines: both bank revisions gave SIGNOFF FAIL on the record check alone, their figures having moved from those recorded for release 1.0 (base: setup +7.4 ps, hold +5.6 ps; sparse-victim: setup +8.3 ps, hold +5.7 ps, 139 ECO cells; both die 19,449 um2, IR drop 0.56%); the slice's tree, global route and detailed route are done, and its ECO stage's first round (every net routed again, no violation) and second round's repairs (setup +10.1 ps, hold +5.0 ps, 2 slew misses with the new nets unrouted) have run (`runs/mended_rtl.rst`) | the slice's second ECO round's route, its third round, finish and views, the sparse-victim slice, and the single `make signoff` run of both levels with `--record` (which records the new figures) are still to be run on this layout |
-| Flat timing (`flat-timing`) | not yet run with the corrected check; run 61's check read setup +5.3 ps at SS and hold +4.6 ps at FF in both modes and failed on 21,546 endpoints unconstrained in shift mode | that check held `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so the gated registers were untimed in shift mode, and it gave the banks' SRAMs a 5% derate; both are corrected (`make flat-timing-case`) |
+| Layout of this commit's RTL | run 66, in the frozen outlines: both bank revisions gave SIGNOFF FAIL on the record check alone, their figures having moved from those recorded for release 1.0 (base: setup +7.4 ps, hold +5.6 ps; sparse-victim: setup +8.3 ps, hold +5.7 ps, 139 ECO cells; both die 19,449 um2, IR drop 0.56%). Run 67 laid the layout out again from synthesis into an empty build folder and repeated runs 65 and 66 step for step: both banks through their views (base setup +16.16 ps and hold +6.67 ps at the finish, sparse-victim +17.29 ps and +6.49 ps with 132 ECO cells), the slice through detailed route with no violation (803,970 um); the slice's ECO stage was stopped in its first round's route (`runs/mended_rtl.rst`) | the slice's ECO stage (its three rounds), finish and views, the sparse-victim slice, and the single `make signoff` run of both levels with `--record` (which records the new figures) are still to be run on this layout; until then the last finished layout is release 1.0's (commit 3cc460f), which has the three faults |
+| Flat timing (`flat-timing`) | not yet run with the corrected check: the mended layout has not reached the slice's views, and release 1.0's sign-off netlists are not at hand (lost with the machine that built them); run 61's check read setup +5.3 ps at SS and hold +4.6 ps at FF in both modes and failed on 21,546 endpoints unconstrained in shift mode | that check held `scan_en` at 1 on the clock gates' SE pins, where OpenSTA passes no clock edge, so the gated registers were untimed in shift mode, and it gave the banks' SRAMs a 5% derate; both are corrected (`make flat-timing-case`) |
 | Bank utilization (`bank-utilization`) | 55.3% routed against 52% on this RTL (run 65; sign-off read 55.27% in run 66); 56.2% in release 1.0 (run 60) | hold buffers; the frozen netlist with its scan flops and tree alone takes 53.8% of the frozen outline |
 | Planned cells (`planned-cells`) | the size check passes at both levels | the locked cell settings (36,000 top, 52,000 bank) are not the planned sizes of the specification's section 11.3 |
 
